@@ -1,0 +1,559 @@
+Velourite-LLX interface
+=======================
+
+Velourite-LLX sends constrained-random TLP streams over a PCIe Gen5 x16 data
+link layer and checks what the far end returns. This page gives what you see at
+the ports and registers, with every format and rule that you need to verify the
+block from outside. The plan (the specification's floorplan, clocking and
+derivations) is in the plan document.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.11 GHz
+   * - ``lnk_clk``
+     - in
+     - 1
+     -
+     - link controller clock, 1.0 GHz
+   * - ``hst_clk``
+     - in
+     - 1
+     -
+     - host fabric clock, 500 MHz
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan shift clock, 100 MHz
+   * - ``core_rst_n``, ``lnk_rst_n``, ``hst_rst_n``
+     - in
+     - 1
+     - async
+     - active-low domain resets
+   * - ``lnk_tx_data``
+     - out
+     - 576
+     - ``lnk_clk``
+     - transmit beat
+   * - ``lnk_tx_valid``
+     - out
+     - 1
+     - ``lnk_clk``
+     - transmit beat valid
+   * - ``lnk_tx_ready``
+     - in
+     - 1
+     - ``lnk_clk``
+     - link controller takes the beat
+   * - ``lnk_rx_data``
+     - in
+     - 576
+     - ``lnk_clk``
+     - receive beat
+   * - ``lnk_rx_valid``
+     - in
+     - 1
+     - ``lnk_clk``
+     - receive beat valid
+   * - ``lnk_rx_ready``
+     - out
+     - 1
+     - ``lnk_clk``
+     - block takes the beat
+   * - ``hst_dn_data``, ``hst_dn_valid``
+     - in
+     - 128, 1
+     - ``hst_clk``
+     - stream descriptor download
+   * - ``hst_dn_ready``
+     - out
+     - 1
+     - ``hst_clk``
+     - block takes the descriptor
+   * - ``hst_up_data``, ``hst_up_valid``
+     - out
+     - 128, 1
+     - ``hst_clk``
+     - event record upload
+   * - ``hst_up_ready``
+     - in
+     - 1
+     - ``hst_clk``
+     - host takes the record
+   * - ``hst_reg_req``, ``hst_reg_write``
+     - in
+     - 1, 1
+     - ``hst_clk``
+     - register request and direction
+   * - ``hst_reg_addr``, ``hst_reg_wdata``
+     - in
+     - 12, 32
+     - ``hst_clk``
+     - register byte address and write data
+   * - ``hst_reg_ack``, ``hst_reg_rdata``
+     - out
+     - 1, 32
+     - ``hst_clk``
+     - register acknowledge and read data
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - static, ``scan_clk``
+     - scan clock select and shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 24, 24
+     - ``scan_clk``
+     - scan chains
+
+Every valid and ready pair transfers at a rising edge of its clock when both
+are 1. A valid output stays 1, with its data unchanged, until the transfer.
+The block never drives ``lnk_tx_valid`` with a beat that carries neither a TLP
+nor a DLLP. In functional use ``scan_mode`` and ``scan_en`` are 0.
+
+Beats
+-----
+
+A beat is 576 bits. Bits 511 to 0 are sixteen data dwords, dword *j* in bits
+32 *j* + 31 to 32 *j*. Bits 575 to 512 are the sideband, numbered from bit 512:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sideband bits
+     - Field
+     - Meaning
+   * - 0
+     - ``tlp_valid``
+     - the data dwords belong to a TLP
+   * - 1
+     - ``tlp_start``
+     - first beat of a TLP
+   * - 2
+     - ``tlp_end``
+     - last beat of a TLP
+   * - 3
+     - ``nullified``
+     - on the last beat: the TLP is nullified
+   * - 7 to 4
+     - ``end_dw``
+     - on the last beat: index of the last header or payload dword
+   * - 8
+     - ``dllp_valid``
+     - the beat carries a DLLP
+   * - 56 to 9
+     - ``dllp``
+     - the DLLP: bits 31 to 0 its four bytes, bits 47 to 32 its CRC-16
+   * - 63 to 57
+     - reserved
+     - 0
+
+The DLLP slot is independent of the TLP in the same beat. A beat with
+``tlp_valid`` 0 has all data dwords 0.
+
+TLP layout
+----------
+
+A TLP starts on a beat boundary and occupies dwords in this order: the
+sequence dword ``{20'h0, seq[11:0]}``, the four header dwords H0 to H3, then
+``length`` payload dwords. Its LCRC is always dword 15 of its last beat, and
+every other dword after the payload is 0. A TLP therefore takes
+ceil((5 + length + 1) / 16) beats, one beat with no payload, and five at the
+largest payload of 64 dwords.
+
+The LCRC is CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF,
+without reflection. It runs over all 512 data bits of every beat of the TLP,
+dword 0 first and each dword from bit 31 down, with the LCRC dword counted as 0.
+The transmitted LCRC is the inverted final state. A nullified TLP carries the
+final state uninverted and has ``nullified`` set on its last beat.
+
+Headers
+-------
+
+The streams send three kinds of TLP. All headers are four dwords.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dword
+     - MWr (posted) and MRd (non-posted)
+     - CplD sent by a stream (completion)
+   * - H0
+     - ``fmt_type`` (0x60 MWr, 0x20 MRd) in 31:24, ``tag[9]`` in 23,
+       ``tag[8]`` in 19, EP in 14, ``length`` in 9:0
+     - ``fmt_type`` 0x4A in 31:24, EP in 14, ``length`` in 9:0
+   * - H1
+     - requester ID ``{12'h000, stream}`` in 31:16, ``tag[7:0]`` in 15:8,
+       last BE in 7:4 (0 for length 1, else 0xF), first BE 0xF in 3:0
+     - completer ID ``{12'h000, stream}`` in 31:16, status 0 in 15:13,
+       byte count ``4 * length`` in 11:0
+   * - H2
+     - payload seed (address bits 63 to 32)
+     - requester ID 0x0100 in 31:16, tag 0 in 15:8, lower address 0 in 6:0
+   * - H3
+     - address bits 31 to 2 in 31:2, 0 in 1:0
+     - payload seed
+
+``length`` is in dwords, 1 to 64. MWr carries tag 0. An MRd carries a tag from
+the block's pool of 1,024 and no payload. Payload dword *i* (counted from 0) of
+a TLP with seed *s* is ``xs32(s + i)``, where ``xs32(x)`` applies
+``x ^= x << 13``, ``x ^= x >> 17`` and ``x ^= x << 5`` to a 32-bit value.
+
+The far end returns every TLP of a stream as received traffic of that stream
+(an echo), with the same header and payload, in the order in which the block
+sent them. It completes each MRd of length *L* and seed *s* with CplD parts of
+at most 16 dwords: part *k* has length ``min(16, L - 16k)``, completer ID
+0x0100, requester ID ``{12'h000, stream}``, the MRd's tag, byte count
+``4 * (L - 16k)``, lower address ``(address + 64k)[6:0]`` and payload dwords
+``xs32(s + 16k + i)``. Its H3 is 0. Parts of one tag arrive in order; parts of
+different tags may interleave in any order, with echoes too.
+
+The receive checker sorts traffic as follows: a CplD whose completer ID is
+0x0100 is a completion of the block's own MRd, looked up by tag; every other
+TLP is an echo of stream ``id[3:0]`` (requester ID for MWr and MRd, completer
+ID for CplD) and is compared with the oldest unmatched TLP that the stream
+sent: kind, length, tag, seed and address bits 14 to 2, then the payload
+regenerated from the seed.
+
+DLLPs
+-----
+
+A DLLP is four bytes B0 to B3 (``dllp[31:24]`` is B0) and a CRC-16 in
+``dllp[47:32]``. The CRC-16 uses polynomial 0x100B, initial value 0xFFFF,
+without reflection, over the 32 bits from bit 31 down, and is sent inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DLLP
+     - B0
+     - B1 to B3
+   * - Ack, Nak
+     - 0x00, 0x10
+     - B1 0, B2 ``{4'h0, seq[11:8]}``, B3 ``seq[7:0]``
+   * - InitFC1 P, NP, Cpl
+     - 0x40, 0x50, 0x60
+     - ``{2'b00, hdr[7:2]}``, ``{hdr[1:0], 2'b00, data[11:8]}``, ``data[7:0]``
+   * - InitFC2 P, NP, Cpl
+     - 0xC0, 0xD0, 0xE0
+     - as InitFC1
+   * - UpdateFC P, NP, Cpl
+     - 0x80, 0x90, 0xA0
+     - as InitFC1
+
+A received DLLP with a bad CRC-16 or an unknown type is dropped and counted.
+The block advertises 0 (infinite) in every InitFC field, because its checker
+consumes every TLP, and sends no UpdateFC. Its only brake on receive traffic is
+``lnk_rx_ready``.
+
+Data link layer
+---------------
+
+Initialization starts when ``CONTROL.LINK_ENABLE`` is 1 and the link is not
+held (``STATUS.LINK_HELD``). The block sends InitFC1 P, NP and Cpl in turn in
+the DLLP slots, and records the far end's InitFC1 and InitFC2 values as its
+credit limits. Once it has received InitFC1 of all three types it sends InitFC2
+P, NP and Cpl in turn. It enters DL_Active (``STATUS.DL_ACTIVE``) when it has
+sent all three InitFC2 and has received an InitFC2, an UpdateFC or a TLP.
+
+Transmit. Sequence numbers start at 0 and step by one for each new TLP. Every
+TLP stays in the replay buffer until it is acknowledged. At most 256 TLPs and
+512 beats are unacknowledged; new TLPs wait for space. An Ack or Nak with
+sequence *n* purges every TLP up to *n*. A Nak then replays every remaining TLP
+in order, as stored. The replay timer runs while any TLP is unacknowledged,
+restarts at each Ack or Nak that purges and at each replay, and on expiry
+(``REPLAY_TIMEOUT`` core cycles) starts a replay of everything unacknowledged.
+An Ack or Nak naming a sequence number that was never sent or is already
+purged (other than the last purged one) is a DLLP error and changes nothing.
+New TLPs wait while a replay runs. A new TLP whose beats are still being sent
+when a Nak is decoded is ended with ``nullified`` and taken back, and is sent
+again after the replay under the same sequence number.
+
+Receive. The next expected sequence number starts at 0. A TLP with a good LCRC
+and the expected number is accepted, checked and acknowledged. One with a good
+LCRC and an earlier number (a duplicate, 1 to 2,048 behind) is dropped and
+acknowledged again. One with a later number is dropped, counted as a sequence
+error, and answered with a Nak unless a Nak is already outstanding. A TLP with
+a bad LCRC is dropped, counted, and answered the same way. A nullified TLP with
+the uninverted LCRC is dropped silently. A Nak is outstanding from the time it
+is scheduled until the next TLP is accepted. An Ack or Nak names the last
+accepted sequence number (4095 before the first). Acks are sent within
+``ACK_DELAY`` core cycles of the first unacknowledged accepted TLP.
+
+DLLP slot priority, highest first: Nak, the InitFC of initialization, Ack.
+Every beat leaves with a fresh DLLP slot, replayed beats too, so a replay never
+resends an old Ack.
+
+Credits. For each type (P, NP, Cpl) the block keeps a header and a data limit
+(8 and 12 bits) from InitFC and UpdateFC, and the credits that it has consumed
+since initialization. A TLP needs one header credit and ``ceil(length / 4)``
+data credits (none for MRd). It may issue when
+``(limit - (consumed + need)) mod 2^N <= 2^(N-1)`` for each field, and always
+when the field's InitFC value was 0. An MRd needs a free tag as well, and any
+TLP needs space in its stream's reference queue (fewer than 128 unmatched
+TLPs).
+
+Streams
+-------
+
+Each stream has a descriptor, loaded through the download port as one 128-bit
+word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - ``stream``
+     - stream number, below ``STREAMS``; other values are ignored
+   * - 7:4
+     - ``opcode``
+     - 0 loads the descriptor; other values are ignored
+   * - 15:8
+     - ``kinds``
+     - four 2-bit entries: 0 MWr, 1 MRd, 2 CplD, 3 reserved (sent as MWr)
+   * - 22:16
+     - ``len_min``
+     - least length in dwords, 1 to 64
+   * - 29:23
+     - ``len_max``
+     - largest length in dwords, 1 to 64
+   * - 63:32
+     - ``seed``
+     - generator seed; 0 is taken as 1
+   * - 95:64
+     - ``addr_base``
+     - base address; bits 1:0 are ignored
+   * - 111:96
+     - ``addr_mask``
+     - mask on the dword offset
+   * - 127:112
+     - ``count``
+     - TLPs to send; 0 sends without end
+
+The generator keeps a 32-bit state *x*, set to ``seed`` at the load. For each
+header it steps ``x = xs32(x)`` and takes *r* = *x*:
+
+- kind: entry ``r[31:30]`` of ``kinds``;
+- length: with ``range = len_max - len_min`` (0 if negative) and *m* the
+  smallest value of the form 2^k - 1 not below ``range``, ``v = r[6:0] & m``,
+  less ``range + 1`` if above ``range``; the length is ``len_min + v``;
+- address: ``address[31:2] = addr_base[31:2] + (r[22:7] & addr_mask)``,
+  modulo 2^30;
+- seed of the payload: *r*.
+
+A stream runs while ``CONTROL.RUN`` and its ``STREAM_ENABLE`` bit are 1, a
+descriptor has been loaded, and ``count`` is 0 or above its issued TLPs. The
+arbiter grants at most one TLP per core cycle, in round-robin order over the
+eligible streams. Headers leave each stream in the order generated.
+
+A descriptor is applied when it leaves the download FIFO, also to a running
+stream: the stream's prefetched headers are discarded, its issued count returns
+to 0, and every later TLP of the stream follows the new descriptor. TLPs issued
+before the load are still checked against their reference-queue entries.
+
+Registers
+---------
+
+The register port uses a four-phase handshake. The host sets
+``hst_reg_addr``, ``hst_reg_write`` and ``hst_reg_wdata`` and then raises
+``hst_reg_req``, holding all four until ``hst_reg_ack`` rises. The block raises
+``hst_reg_ack`` with the read data on ``hst_reg_rdata``, valid while the
+acknowledge is 1. The host then lowers ``hst_reg_req``, and the block lowers
+``hst_reg_ack``. A new request may start once the acknowledge is 0. Addresses
+are byte addresses; bits 1:0 are ignored. Unlisted addresses read 0 and ignore
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4C4C5801
+     -
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - 0 ``LINK_ENABLE``, 1 ``RUN``, 2 ``UPLOAD_ENABLE``
+   * - 0x008
+     - ``STATUS``
+     - RO
+     -
+     - 0 ``DL_ACTIVE``, 1 ``LINK_HELD``, 2 ``DL_INIT``, 3 ``REPLAYING``,
+       4 ``UNACKED``, 5 ``IDLE`` (no stream running, no TLP unacknowledged,
+       every reference queue empty, no tag in use), 12:8 region enables
+       (``gen``, ``tx``, ``rx``, ``fifo``, ``ctrl``)
+   * - 0x00C
+     - ``STREAM_ENABLE``
+     - RW
+     - 0
+     - bit *s* enables stream *s*
+   * - 0x010
+     - ``INJECT``
+     - RW, self-clearing
+     - 0
+     - 0 ``LCRC``, 1 ``SEQ``, 2 ``POISON``, 3 ``NAK``
+   * - 0x014
+     - ``REPLAY_TIMEOUT``
+     - RW
+     - 0x0200
+     - 15:0 core cycles
+   * - 0x018
+     - ``ACK_DELAY``
+     - RW
+     - 0
+     - 7:0 core cycles
+   * - 0x040 + 4 *k*
+     - ``COUNTER[k]``
+     - RO, write clears
+     - 0
+     - event counter *k*, 32 bits, wraps
+   * - 0x100 + 4 *s*
+     - ``ISSUED[s]``
+     - RO
+     - 0
+     - TLPs issued by stream *s* since its descriptor was loaded
+
+Error injection. A bit written 1 to ``INJECT`` arms one injection, and reads 1
+until it is applied. ``LCRC`` inverts bit 0 of the LCRC of the next new TLP, in
+the transmitted copy only. ``SEQ`` sends the next new TLP with its sequence
+number plus one, in the transmitted copy only. ``POISON`` sets EP in the next
+new TLP, stored copy included. ``NAK`` sends a Nak for the last accepted
+sequence number in the next DLLP slot. The replay buffer keeps the correct
+copy, so each injection is recovered by the far end's Nak and the replay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - *k*
+     - Counter
+     - *k*
+     - Counter
+   * - 0
+     - TLPs sent (new, not replayed)
+     - 8
+     - LCRC errors received
+   * - 1
+     - beats sent, DLLP-only beats included
+     - 9
+     - DLLP errors (CRC, type, Ack or Nak out of range)
+   * - 2
+     - TLPs accepted
+     - 10
+     - sequence errors received
+   * - 3
+     - beats received
+     - 11
+     - order errors (echo that matches no reference entry, or an empty queue)
+   * - 4
+     - Naks sent
+     - 12
+     - payload errors
+   * - 5
+     - Naks received
+     - 13
+     - tag errors (unknown tag, byte count or length mismatch)
+   * - 6
+     - replays started
+     - 14
+     - poisoned TLPs accepted
+   * - 7
+     - replay timer expiries
+     - 15
+     - event records dropped
+
+A register write that clears a counter in the cycle in which it counts leaves
+it at 0. A read returns the value in the core cycle in which the request is
+served; its order against events is free.
+
+Event records
+-------------
+
+With ``CONTROL.UPLOAD_ENABLE`` set, each error event (counters 5 and 7 to 13)
+sends one 128-bit record on the upload port: event number in 7:0, stream in
+11:8, sequence number in 23:12, tag in 33:24, 0 in 63:34, the core cycle count
+since the core reset in 95:64, and 0 in 127:96. Fields that do not apply are 0.
+When the upload FIFO is full the record is dropped and counter 15 counts it.
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where requests meet
+     - Outcome
+   * - Counter clear and count in one cycle
+     - the counter is 0
+   * - Register read and count in one cycle
+     - either value; order free
+   * - Descriptor load to a running stream
+     - applied at once, prefetched headers discarded, earlier TLPs still checked
+   * - Two streams eligible in one cycle
+     - round robin from the stream after the last grant
+   * - Tag allocation and byte-count write-back on one bank
+     - both take effect; each lookup sees every earlier write
+   * - Completion parts of one tag back to back
+     - each part is checked against the byte count left by the one before
+   * - New TLP writes and a replay on the replay banks
+     - new writes wait until the replay has read its last beat
+   * - Reference-queue write and read of one stream
+     - an echo is compared only with entries written before it arrived; an
+       echo of an empty queue is an order error
+   * - Nak and Ack due in one DLLP slot
+     - the Nak is sent; the Ack follows
+   * - Download and register write in one cycle
+     - independent
+
+Resets
+------
+
+Each reset is asserted asynchronously and must stay low for at least 64 ns
+with every clock running. No port takes a transfer while the logic behind it
+is in reset: ``lnk_tx_valid``, ``lnk_rx_ready``, ``hst_dn_ready`` and
+``hst_up_valid`` are 0 while any reset that clears their FIFO is low, and
+``hst_reg_ack`` is 0 while ``hst_rst_n`` or ``core_rst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``lnk_rst_n``
+     - the data link layer goes down: sequence numbers, replay buffer, Ack
+       state, credit limits and consumed credits return to their initial
+       values; the reference queues and tags in use are flushed; both link
+       FIFOs are cleared; streams hold and keep their descriptors;
+       initialization restarts after release if ``LINK_ENABLE`` is 1
+   * - ``hst_rst_n``
+     - the host FIFOs and the register handshake are cleared; registers,
+       counters and streams keep their state
+   * - ``core_rst_n``
+     - all core state and registers return to reset values; all FIFOs are
+       cleared; if the link had been started since the last ``lnk_rst_n``,
+       ``STATUS.LINK_HELD`` is set and the link stays inactive until the next
+       ``lnk_rst_n``
+
+After all resets are released the block is idle, with ``LINK_HELD`` 0.
