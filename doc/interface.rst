@@ -556,4 +556,10 @@ is in reset: ``lnk_tx_valid``, ``lnk_rx_ready``, ``hst_dn_ready`` and
        ``STATUS.LINK_HELD`` is set and the link stays inactive until the next
        ``lnk_rst_n``
 
-After all resets are released the block is idle, with ``LINK_HELD`` 0.
+At power-up you must assert all three resets together, because the record of
+a started link lives in the ``lnk_clk`` domain and is random until
+``lnk_rst_n`` clears it. After all resets are released the block is idle, with
+``LINK_HELD`` 0. If ``core_rst_n`` falls within 2 ns of the link starting, the
+value of ``LINK_HELD`` after it is free; no DLLP has left the block by then, so
+either value is safe. A register access or a descriptor still crossing when
+``hst_rst_n`` falls may or may not take effect.

@@ -1,0 +1,755 @@
+Velourite-LLX plan
+==================
+
+Velourite-LLX is the PCIe Gen5 x16 link-layer exerciser of the emulator
+speed-bridge chip. The chip places four copies, one per emulated port, so the
+block is built and signed off as one flat hard macro (``velourite_llx``) in
+ASAP7 with a core clock of 1.11 GHz. Stream generators issue constrained-random
+TLPs, the transmit side numbers, protects and keeps them for replay, and the
+receive checker compares what the far end returns with what was sent. What you
+see at the ports and registers is specified in *Velourite-LLX interface*. This
+document gives the design behind those ports, its floorplan and clocking, and
+the sizes and margins that follow from them.
+
+Design
+------
+
+``core_clk`` reaches five regions, each through one clock gate at a tap of a
+balanced trunk. The link ends of the two link FIFOs run on ``lnk_clk`` and the
+host ends of the host FIFOs and the register port run on ``hst_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Region
+     - Units
+     - Macros
+   * - ``gen``
+     - ``STREAMS`` stream generators (head header and prefetched next header),
+       credit consumed counters and eligibility, round-robin issue arbiter,
+       tag allocation and the ``tag_busy`` vector
+     - write ports of the reference queues
+   * - ``tx``
+     - TLP build and payload expansion, sequence numbers, LCRC, error
+       injection, DLLP transmit and the data link state machine, replay buffer
+       with Ack purge, Nak rewind and replay timer, start-beat table
+     - replay data 8 x ``fakeram_256x128``, framing 2 x ``fakeram_256x64``
+   * - ``rx``
+     - beat parse, DLLP CRC-16 check and decode, credit limits, LCRC check,
+       receive sequence and Ack/Nak scheduling, reference-queue order check,
+       tag and byte-count tables, payload compare
+     - tag table 4 x ``fakeram_256x64``, byte counts 4 x ``fakeram7_256x32``,
+       read ports of the reference queues
+   * - ``fifo``
+     - core ends of the transmit and receive link FIFOs (576 bits by 64
+       entries, Gray pointers), including the receive FIFO read register
+     - 18 x ``fakeregfile_64x64``, nine per direction
+   * - ``ctrl``
+     - registers, stream descriptors, event counters, event records, core ends
+       of the host FIFOs
+     - none
+
+Each stream has one ``fakeregfile_128x64`` reference queue, written from the
+``gen`` gate and read from the ``rx`` gate. An entry holds the kind in bits
+1:0, the length in 8:2, the tag in 18:9, the seed in 50:19 and address bits
+14 to 2 in 63:51. Its pointers have 7 address bits and a wrap bit. ``gen`` owns
+the write pointer and ``rx`` the read pointer.
+
+Transmit runs west to east. A descriptor from ``ctrl`` programs a generator,
+the arbiter grants at most one TLP per core cycle, and ``tx`` builds the beats
+and writes each beat into the replay buffer and the transmit FIFO in the same
+cycle. Receive runs east to west. The receive FIFO feeds ``rx``, which returns
+Acks and Naks to ``tx``, credit limits to ``gen`` and events to ``ctrl``.
+
+Sizing and outline
+------------------
+
+The sizing parameter ``STREAMS`` (``llx_pkg``, range 3 to 10, planned 8) is set
+once after trial synthesis to bring the synthesized count nearest 85,000 cells.
+Each stream adds a generator and a reference queue, so the block has
+36 + ``STREAMS`` macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Count
+     - Total (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 1,404.5
+     - 8
+     - 11,235.8
+   * - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 702.2
+     - 6
+     - 4,213.4
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.00
+     - 351.1
+     - 4
+     - 1,404.5
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 280.9
+     - 8
+     - 2,247.2
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.00
+     - 234.1
+     - 18
+     - 4,213.4
+   * - Total
+     -
+     -
+     - 44
+     - 23,314.4
+
+The outline is a rectangle 1.3 tall by 1 wide at 66% utilization, counting
+standard cells (tree and repair buffers included) and macros. With about
+14,000 um2 of cells the core needs (23,314 + 14,000) / 0.66 = 56,537 um2,
+which gives a width of sqrt(56,537 / 1.3) = 208.5 um and a height of 271 um.
+The first outline is 208 x 270 um (1,000 rows of 0.27 um), at 66.4%.
+
+The exact outline is fixed at RTL freeze from the project's measured area. That
+area must include the hold buffers at the macro inputs, which synthesis does
+not see (DR-20 in *Velourite-LLX design review*). At STREAMS 8 they add about
+880 um2, and the outline grows to about 211 x 274 um. All coordinates below are
+for the first outline.
+
+Floorplan
+---------
+
+Macros stay in R0 (pins on the west face) or MY (pins on the east face), with
+pins on M4. Stacked macros keep 1 um apart, every pin face has a channel of at
+least 5 um, and back-to-back pairs share their pinless faces. The floorplan
+script checks these rules and the overlaps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Band
+     - Position
+     - Contents
+   * - North
+     - y 185 to 269
+     - replay data as two groups of four ``fakeram_256x128`` in back-to-back
+       pairs, x 6 to 91 and x 117 to 202, each with three 6.0 um channels.
+       Clock corridor at x 91 to 117 with the ``core_clk`` port at x 104
+   * - East
+     - x 157.5 to 208, y 0 to 183
+     - link strip at x 198 to 208 for the ``lnk_clk`` port registers, then
+       three macro columns, each 8.36 um with a 5.14 um west channel.
+       Transmit FIFO (3 x 3) at y 97 to 183, receive FIFO (3 x 3) at y 2 to 88,
+       and the ``fifo`` tap in the 9 um seam between them
+   * - Framing
+     - x 131 to 153, y 97 to 182
+     - the two framing macros stacked, pins west, with a 5.28 um channel
+   * - South
+     - x 10 to 157.5, y 2 to 44
+     - tag table and byte counts as four back-to-back pairs (one per bank)
+       with five channels of 9.4 um
+   * - West-center
+     - x 10 to 37, y 46 to 184
+     - reference queues in two columns of four, pins east, channels of
+       5.14 um. The stack is 4 x 33.6 + 3 = 137.4 um in a 138 um band. At 9 or
+       10 streams a third column stands at x 37 to 51
+   * - West edge
+     - x 0 to 10, y 0 to 183
+     - host strip with the ``hst_clk`` port registers, host pins along y 10 to
+       180
+   * - Center
+     - x 37 to 157.5, y 46 to 184
+     - ``ctrl`` to the north-west, ``gen`` to the west, ``tx`` to the
+       north-east and ``rx`` to the south-east
+
+The 576-bit transmit and receive buses stay in their own halves of the east
+band on M4 to M6, so they do not cross the trunk branch that runs along the
+seam to the ``fifo`` tap. Wires cross the FIFO columns on M6 over the macros,
+which block M1 to M4 only. About 576 wires pass over each column, which uses
+43% of the 1,343 M6 tracks in the 86 um height of a FIFO block.
+
+Pins are placed on M4 and M6 on the east and west edges and on M5 and M7 on
+the north edge. Every edge has ample room:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span
+     - Tracks in the span (M4 / M6 or M5 / M7)
+   * - East
+     - link transmit and receive
+     - 1,156
+     - two halves of 86 um, 578 pins each
+     - 1,791 / 1,343 per half
+   * - West
+     - download, upload, register port
+     - 339
+     - y 10 to 180
+     - 3,541 / 2,656
+   * - North
+     - clocks, resets, scan
+     - 57
+     - 208 um
+     - 4,333 / 3,250
+
+Even at one pin on every second track, one half of the east edge offers 895
+slots on M4 and 671 on M6 for its 578 pins. The link strip (1,830 um2) holds
+the 1,156 port registers, about 421 um2 of scan flops, plus their hold buffers.
+
+Signal routing uses M2 to M7. Power uses M1 and M2 rails, M5 and M6 straps,
+M7, and M8 and M9 straps that carry the supply pins. The trunk is pre-routed
+on M6 and M7 with double width and double spacing.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Entry
+     - Drives
+   * - ``core_clk``
+     - 0.9009 ns
+     - north edge, x 104
+     - the five regional gates and the ungated branch
+   * - ``lnk_clk``
+     - 1.000 ns
+     - north edge, x 202 to 208
+     - link strip and the link ends of both link FIFOs
+   * - ``hst_clk``
+     - 2.000 ns
+     - north edge, x 0 to 6
+     - host strip, the host ends of the host FIFOs and the register port
+   * - ``scan_clk``
+     - 10.0 ns
+     - north edge
+     - all three trees in shift mode
+
+The functional clocks are asynchronous to each other. A clock mux
+(``llx_clock_mux``) at each root selects ``scan_clk`` when ``scan_mode`` is 1.
+From the ``core_clk`` root the trunk runs down the corridor and the middle of
+the die to five taps, one per region, and reaches the ``fifo`` tap along the
+seam between the FIFO blocks. Each tap feeds one ``llx_clock_gate``, whose
+enable comes from a flop in ``llx_clock_ctrl`` placed beside the gate. The
+enable flops with their hold counters and ``clocked`` flops, the event
+timestamp, the core side of the reset logic and the wake-up synchronizers with
+their compares sit on an ungated branch that is balanced to the regional leaf
+arrival. They are under 200 flops, so far more than the required 85% of the
+``core_clk`` flops are behind a gate.
+
+The insertion delay must stay at or below 380 ps at every flop and SRAM at SS
+with the 5% late derate, so the ceiling before derate is 380 / 1.05 = 362 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget (ps)
+   * - root mux and trunk to the taps
+     - 160
+   * - regional gate
+     - 40
+   * - regional tree
+     - 145
+   * - total before derate
+     - 345
+   * - total with the 5% derate
+     - 362
+   * - requirement
+     - 380
+
+The split leaves 18 ps. Tap arrivals must be within 20 ps of each other at each
+corner, and the skew over all ``core_clk`` flops and SRAMs must stay within
+60 ps, so the spread of each regional tree, gate included, gets about 40 ps.
+
+The ungated branch is balanced to the leaves, not to the taps. An enable flop
+at tap arrival (160 ps) would sit 185 ps from the leaves and break the 60 ps
+skew (DR-16). With the flop at the leaves, its path to the gate loses 185 ps of
+the period, which leaves ample time. The enable launches at 362 ps with the late
+derate and the gate captures at 152 ps with the early derate, so the path has
+900.9 + 152 - 362 - 27 = 664 ps. Clock-to-Q (about 58 ps at SS) and the ICG
+setup (about 46 ps) leave about 560 ps for the short wire, so each enable flop
+drives its gate directly.
+
+Regional enables
+----------------
+
+A region's enable flop is set while any of its wake sources is active and for
+4 cycles after the last one. When ``clock_on`` is 1 in a cycle, the region is
+clocked at the edge that ends that cycle, and ``clocked`` is ``clock_on``
+delayed by one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Region
+     - Wake sources
+   * - ``gen``
+     - ``gen`` busy, any stream running, a descriptor offered, a tag release
+       offered
+   * - ``tx``
+     - ``tx`` busy (replay buffer not empty, DLLP or InitFC pending), TLPs
+       unacknowledged, an issue offered, any stream running, Ack or Nak owed,
+       DLLP present at the receive FIFO read register, ``rx`` open, link
+       initialization due, injection armed
+   * - ``rx``
+     - ``rx`` busy (including pending tag-table writes), receive FIFO not
+       empty, an allocation offered, Ack or Nak owed, a tag release offered
+   * - ``fifo``
+     - receive FIFO not empty, transmit FIFO write offered, transmit FIFO not
+       empty, ``tx`` open
+   * - ``ctrl``
+     - ``ctrl`` busy, register request pending, download FIFO not empty, any
+       other region open
+
+The hold of 4 cycles covers the one-cycle lag of each registered ``busy`` flag
+and of the enable flop, so a region never closes between taking work and
+raising ``busy``. The two further cycles keep a gate from toggling when traffic
+pauses briefly. Every enable is forced on while any core-side reset is
+asserted, so synchronous resets see clock edges, and in shift mode every gate
+is open through its test enable (``scan_en``).
+
+Transfers between regions follow four rules, so that a closed region never
+loses or repeats a transfer:
+
+1. On every valid/ready pair the sender ANDs its valid with its own
+   ``clock_on`` and the receiver ANDs its ready with its own ``clock_on``. A
+   transfer happens at an edge when both were 1 in the cycle before it, and
+   valid stays high with stable data until the transfer.
+2. A one-cycle pulse that leaves a region (``ev_*``, ``rec_valid``,
+   ``ack_sent``, ``nak_sent``, ``ack_nak_valid``, ``inject_done``) is
+   registered in the sender and ANDed with the sender's ``clocked``.
+3. Levels (status, pointers, limits, ``tag_busy``) need no masking, because a
+   closed region holds its flops.
+4. Each region drives a registered ``busy`` while it has work in flight that
+   must finish.
+
+The wake sources above make every pulse land in an open receiver. For example,
+``tx`` opens whenever ``rx`` is open, so the ``ack_nak_valid`` pulse that
+``rx`` registers is always seen, and ``ctrl`` opens whenever another region is
+open, so no event is lost.
+
+Pipelines
+---------
+
+Issue loop
+~~~~~~~~~~
+
+Credit check, stream choice and credit decrement close in two core cycles. A
+header is eligible when its type has the credits, its stream's reference queue
+has space (fewer than 128 entries) and, for an MRd, the tag at the allocation
+pointer is free. In cycle 1 each generator registers two such bits for its
+head and two for its prefetched next header. The exact bit tests the
+registered headroom. The reserve bit tests the headroom less one largest TLP
+(1 header credit and 16 data credits), with one more queue entry and, for an
+MRd, the tag after the pointer as well.
+
+In cycle 2 the arbiter makes the round-robin choice and applies the decrement,
+sets the tag busy bit and writes the reference queue. Because cycle 1 of the
+same cycle did not see the previous grant, every generator is judged by its
+reserve bit after a grant, and the generator granted last is judged by its next
+header's bits. To fit cycle 2, the consumed-plus-need sum can be formed for
+every candidate in parallel with the choice, so that the grant selects a sum
+instead of waiting for an adder. The RTL asserts that consumed credits never
+pass the limit, that no reference queue overflows and that no tag is issued
+twice.
+
+NAK path
+~~~~~~~~
+
+A Nak reaches the first replayed beat in 8 core cycles, from the receive
+FIFO's read data to the transmit FIFO's write data. No cycle is spare and no
+stage may be added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Edge
+     - Region
+     - Work registered at that edge
+   * - 1
+     - ``fifo``
+     - receive FIFO read register
+   * - 2
+     - ``rx``
+     - DLLP CRC-16 check and decode, ``ack_nak_valid``
+   * - 3
+     - ``tx``
+     - Nak decode, purge and rewind, the TLP in progress ended as nullified
+       and taken back, new replay writes stopped
+   * - 4
+     - ``tx``
+     - sequence-to-beat lookup in the 256-entry start-beat table
+   * - 5
+     - ``tx``
+     - replay macro address register
+   * - 6
+     - ``tx``
+     - macro read (218 ps, 240 ps with the 10% macro derate)
+   * - 7
+     - ``tx``
+     - read register and bank select
+   * - 8
+     - ``tx``
+     - ``txf_data`` with a fresh DLLP slot. The FIFO's macro write is the next
+       stage
+
+Two RTL assertions measure the path. One in ``tx`` checks that the first
+replayed beat reaches ``txf_valid`` within 6 cycles of ``ack_nak_valid``, and
+one in ``rx`` checks that ``ack_nak_valid`` follows the FIFO beat by one
+cycle. The DLLP error pulses of ``tx`` (Ack or Nak out of range) and ``rx``
+(CRC or type) are both registered at edge 3, so they never meet on counter 9,
+which takes their OR (DR-22). The longest cycle is the macro read. After the 240 ps read, 27 ps of
+uncertainty, up to 60 ps of skew and the setup, about 560 ps remain for the
+bank select and the wire from the farthest replay macro, about 220 um away.
+
+LCRC
+~~~~
+
+The LCRC takes three pipeline cycles per beat. The first forms the
+contribution of each dword (at most 32 inputs per output bit, five XOR
+levels), the second XORs the 16 parts (four levels), and the third folds the
+beat into the state::
+
+   state_next = (first_beat ? lcrc_shift(LCRC_INIT) : lcrc_shift(state)) ^ contribution
+
+The contribution is ``lcrc_data`` of the beat with the LCRC dword zeroed. The
+fold has at most 32 state inputs per bit, then one XOR and a mux, so the state
+loop closes in one cycle. The transmitted LCRC is the inverted final state,
+and a nullified TLP carries the final state uninverted. ``rx`` checks with the
+same module (``llx_lcrc``).
+
+Buffer sizes
+------------
+
+The core moves one beat per core cycle, 1.111 beats/ns or 71.1 GB/s, and the
+link moves one beat per ``lnk_clk`` cycle, 1.0 beat/ns or 64 GB/s. The
+figures below use about 4 ns for a pointer to cross in either direction (its
+register, two synchronizer stages and one cycle of sampling).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Size
+     - Covers at line rate
+   * - link FIFOs
+     - 64 beats
+     - a pointer round trip of 12 beats
+   * - host FIFOs
+     - 8 words
+     - a pointer round trip of 7.3 words
+   * - reference queue
+     - 128 entries per stream
+     - an echo loop of 128 ns (one stream of one-beat TLPs)
+   * - tags
+     - 1,024
+     - a completion loop of about 2 us
+   * - replay buffer
+     - 512 beats, 256 TLPs
+     - an Ack loop of 512 ns (256 ns with one-beat TLPs)
+
+Link FIFOs. A beat written into the transmit FIFO reaches the link end after
+the write pointer register (0.9 ns), the crossing and synchronizer (3 ns), and
+the macro read and port register (2 ns). The freed entry returns to the core
+end after the read pointer register (1 ns), the synchronizer (2.7 ns) and the
+full compare (0.9 ns). The round trip of about 10.5 ns is 12 beats at the core
+rate. The other 52 beats let the transmit FIFO keep the link busy for 52 ns
+when the core pauses, for example for the 8-cycle Nak turnaround. On the
+receive side the same spare lets the checker stop for 52 ns before
+``lnk_rx_ready`` falls. The backlog then drains at 1.111 - 1.0 = 0.111
+beats/ns, or 52 beats in about 470 ns. The depth also matches the
+``fakeregfile_64x64`` macro.
+
+Host FIFOs. A download word is seen by the core end after the write pointer
+register (2 ns) and its synchronizer (2.7 ns), and the freed entry returns
+after the read (0.9 ns), the read pointer register (0.9 ns), the ``hst_clk``
+synchronizer (6 ns) and the ready register (2 ns). The round trip of 14.5 ns
+is 7.3 ``hst_clk`` cycles, so 8 words keep the port at one word per cycle. The
+upload FIFO drains at 0.5 words/ns while records can arrive two per core
+cycle, so a long burst of errors drops records, and counter 15 counts them.
+
+Reference queue. Inside the block an echo loop takes about 84 ns: the issue
+and build pipeline about 6 ns, the full transmit FIFO 64 ns, both crossings
+8 ns and the checker about 6 ns. One stream that sends one-beat TLPs at the
+link rate fills its 128 entries in 128 ns, so it keeps the rate while the far
+end returns echoes within about 44 ns. With S streams sharing the link, each
+queue covers a loop of 128 x S ns.
+
+Tags. A 1-dword MRd returns a one-beat echo and a one-beat completion, so the
+receive link limits MRds to 0.5 per ns, and 1,024 tags cover a completion loop
+of about 2 us. A 64-dword MRd returns its echo and four two-beat parts (9
+beats), and the tags then cover 9.2 us.
+
+Replay buffer. A beat stays in the replay buffer from its write until the Ack
+that names its TLP is decoded. Inside the block that takes about 75 ns: the
+full transmit FIFO 64 ns, both crossings 8 ns, and the read register, CRC
+check and decode 2.7 ns. At one beat per ns the 512 beats last 512 ns, so the
+far end has about 437 ns to return the Ack before new TLPs wait. With one-beat
+TLPs the 256-TLP limit binds at 256 ns, which leaves about 181 ns. Both limits
+stay far inside the 2,048 outstanding sequence numbers that the 12-bit space
+allows. The start-beat table has one entry per outstanding TLP, indexed by
+``seq[7:0]``. The replay timer resets to 512 core cycles (461 ns) and restarts
+at every purging Ack, so at line rate it expires only when Acks stop.
+
+Credits
+-------
+
+Credit limits live in ``rx``. It decodes them from InitFC and UpdateFC and
+sets ``infinite_hdr`` or ``infinite_data`` for a field whose InitFC value was
+0. ``gen`` reads the limits as levels and owns the consumed counters. A TLP
+needs one header credit of its type (P for MWr, NP for MRd, Cpl for CplD) and
+``ceil(length / 4)`` data credits, none for MRd. It may issue when
+``(limit - (consumed + need)) mod 2^N <= 2^(N-1)`` for each field, with N = 8
+for headers and 12 for data, and always when the field is infinite. The
+reserve bit of the issue loop adds 1 header and 16 data credits to the need.
+``lnk_rst_n`` returns limits and consumed counts to 0. The block itself
+advertises infinite credits and sends no UpdateFC.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Crossing
+     - From, to
+     - Scheme
+   * - transmit FIFO write pointer
+     - ``fifo`` to ``lnk_clk``
+     - 7-bit Gray, two-flop synchronizer
+   * - transmit FIFO read pointer
+     - ``lnk_clk`` to ungated core
+     - 7-bit Gray, two-flop synchronizer
+   * - receive FIFO write pointer
+     - ``lnk_clk`` to ungated core
+     - 7-bit Gray, two-flop synchronizer
+   * - receive FIFO read pointer
+     - ``fifo`` to ``lnk_clk``
+     - 7-bit Gray, two-flop synchronizer
+   * - link FIFO data
+     - through the two-port macros
+     - an entry is read only after its write pointer has crossed
+   * - download and upload FIFO pointers
+     - ``hst_clk`` and core, both ways
+     - 4-bit Gray, two-flop synchronizer
+   * - host FIFO data
+     - flop storage read in the other domain
+     - an entry is read only after its write pointer has crossed
+   * - register request
+     - ``hst_clk`` to ungated core
+     - ``hst_reg_req`` through two flops, with address, direction and data
+       held by the four-phase handshake
+   * - register acknowledge and read data
+     - core to ``hst_clk``
+     - acknowledge through two flops, read data held while it is 1
+   * - foreign resets
+     - ``lnk_rst_n`` and ``hst_rst_n`` into core, ``core_rst_n`` into
+       ``lnk_clk`` and ``hst_clk``
+     - two flops, assertion and release alike
+   * - port masks
+     - ``core_rst_n`` in ``lnk_clk`` and ``hst_clk``
+     - reset synchronizer with asynchronous assertion, used only at the port
+       handshakes
+   * - FIFO end resets
+     - far end to core end and back
+     - register, then two flops
+   * - link-started flag
+     - core to ``lnk_clk`` and back
+     - two flops each way
+
+Every crossing path is bounded by ``set_max_delay -datapath_only`` of 0.8 ns.
+The bound must be below the fastest launching period, 0.9009 ns, so that the
+bits of one Gray step cannot be sampled a cycle apart. The launching flops of a
+core pointer can differ in clock arrival by up to the 60 ps skew, so the bits
+of one step arrive within 0.8 + 0.06 = 0.86 ns, which is still below 0.9009 ns.
+The capture then sees either the old or the new pointer. Pointers launched on
+``lnk_clk`` (1.0 ns) and ``hst_clk`` (2.0 ns) have more margin. Handshake data
+and reset levels are held for at least two receiving cycles (1.8 ns in core)
+before the synchronized control is used, so 0.8 ns settles them.
+
+The reference queues are written and read through two gates of the same
+``core_clk`` and are timed as ordinary synchronous paths.
+
+Resets
+------
+
+Each domain has an active-low reset (``core_rst_n``, ``lnk_rst_n``,
+``hst_rst_n``), asserted asynchronously and released through a two-flop reset
+synchronizer (``llx_reset_sync``) in that domain. Every other flop has a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. Wide
+data pipelines have no reset. What each reset does at the ports and registers
+is given in the Resets section of *Velourite-LLX interface*. Inside the block
+each reset alone does the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Reset
+     - Effect inside the block
+   * - ``core_rst_n``
+     - ``core_reset`` clears every core flop that has a reset, registers,
+       counters and descriptors included. Both ends of all four FIFOs are
+       cleared. ``LINK_HELD`` is loaded from the link-started flag
+   * - ``lnk_rst_n``
+     - ``link_reset`` clears sequence numbers, replay pointers, Ack state, the
+       data link state machine, credit limits and consumed counts, both
+       reference-queue pointers, tag busy bits and pending allocations, and
+       holds the generators. Both link FIFOs are cleared. The link-started
+       flag and ``LINK_HELD`` are cleared. Registers, counters and descriptors
+       keep their values
+   * - ``hst_rst_n``
+     - Both ends of the host FIFOs and of the register port are cleared.
+       Registers, counters and streams keep their state
+
+Synchronization. A reset enters every other domain that it clears through two
+flops, assertion included (``llx_sync`` in ``llx_resets``). A reset that fell
+asynchronously into retained logic could corrupt a register that the reset
+does not clear (DR-15). Asynchronous copies of ``core_rst_n`` in the
+``lnk_clk`` and ``hst_clk`` domains are used only to mask the port handshakes.
+
+Link-started flag. The flag lives in the ``lnk_clk`` domain. It is set when the
+core reports ``DL_INIT`` or ``DL_ACTIVE`` and is cleared only by ``lnk_rst_n``.
+While ``core_reset`` is asserted, ``LINK_HELD`` follows the flag, and
+``link_reset`` clears ``LINK_HELD``. A link reset released before a core reset
+therefore leaves the link free to start (DR-14). If ``core_rst_n`` falls less
+than 2 ns after ``DL_INIT`` rises, the flag may or may not be captured, and
+``LINK_HELD`` may be 0 or 1 after the release. No DLLP can have left on
+``lnk_tx_data`` in that time, so either value is safe (DR-23).
+
+Port masks and release order. ``lnk_tx_valid``, ``lnk_rx_ready``,
+``hst_dn_ready``, ``hst_up_valid`` and ``hst_reg_ack`` are ANDed with a port
+enable that is 0 while any reset that clears the logic behind the port is
+asserted (DR-17). At release the link or host end of a FIFO leaves reset first.
+The core end waits until it has seen that release, and the port opens only when
+the core end's release has come back to the port's domain. Both ends of a FIFO
+are therefore running before the first transfer.
+
+Transfers in flight. A reset drops what is in flight in the logic it clears.
+When ``hst_rst_n`` falls during a register write, the write takes effect if the
+request had reached the core, and the host cannot tell which, so a testbench
+must accept either value. A descriptor still in the download FIFO is dropped,
+and one that has left it is applied (DR-25).
+
+Minimum length. Each reset must stay low for at least 64 ns with every clock
+running. Adding the steps in series, each counted as a cycle of the slowest
+clock (``hst_clk``, 2 ns), the longest chain is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - capture by a two-flop synchronizer, with one cycle of sampling
+     - 3
+   * - far end of the FIFO registers its reset and clears
+     - 2
+   * - far end's reset back to the core end (synchronizer and register)
+     - 4
+   * - core end's reset back to the port for the mask
+     - 4
+   * - enables forced on, enable flop and first gated edge
+     - 2
+   * - enable hold, so that a closed region sees four edges in reset
+     - 4
+   * - total
+     - 19
+
+The chain takes 38 ns. The minimum of 64 ns (32 ``hst_clk`` cycles) in the
+Resets section of *Velourite-LLX interface* leaves 13 cycles of margin.
+
+Power-up. All three resets must be asserted together at power-up. The
+link-started flag is cleared only by ``lnk_rst_n``, so without it the flag
+starts at a random value and ``LINK_HELD`` can come up 1 (DR-24).
+
+Scan
+----
+
+The block has full scan with 24 chains, stitched by location after global
+placement. Every flop except the reset synchronizers is on a chain. Chains keep
+to one clock domain (core, ``lnk_clk`` or ``hst_clk``), and the chains are
+shared out between the domains in proportion to their flop counts, with at
+least one each. No chain ends on a synchronizer's first stage. The RTL declares
+``scan_in[23:0]`` and ``scan_out[23:0]`` and ties ``scan_out`` low, and the
+sign-off configuration lists the flow's scan insertion under ``[[inserted]]``.
+In shift mode (``scan_mode`` and ``scan_en`` 1) ``scan_clk`` drives all three
+trees through the clock muxes and every regional gate is open. Scan ports have
+a 2.0 ns budget in shift.
+
+Power
+-----
+
+The supply pins are the M8 and M9 straps. Static IR drop must stay within 3%
+of each rail. The SRAM power used for the drop analysis is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power (mW)
+     - Count
+     - Total (mW)
+   * - ``fakeram_256x128``
+     - 4.0
+     - 8
+     - 32.0
+   * - ``fakeram_256x64``
+     - 2.5
+     - 6
+     - 15.0
+   * - ``fakeram7_256x32``
+     - 1.8
+     - 4
+     - 7.2
+   * - ``fakeregfile_128x64``
+     - 1.8
+     - 8
+     - 14.4
+   * - ``fakeregfile_64x64``
+     - 1.5
+     - 18
+     - 27.0
+   * - Total
+     -
+     - 44
+     - 95.6
+
+The north band carries a third of it (32 mW) and the east band 27 mW. Cell
+power comes from the activity of the sustained workload run. The macros have
+only a typical model, so every figure that rests on them is an estimate.
+
+Throughput figures
+------------------
+
+The link bounds a sustained average at 64 GB/s on both sides, while the core
+side is specified at one beat per core cycle (71.04 GB/s). Two runs measure
+the two figures. The workload run holds every clock at its nominal period and
+reports the beats accepted at the link ports, times 64 bytes, over the elapsed
+time (``bench_link_tx_gbytes_per_s``, ``bench_link_rx_gbytes_per_s``, at least
+63). The line-rate run clocks ``lnk_clk`` at the core period, so that the link
+no longer binds and the core side does, and reports the same quantity as
+``bench_tx_gbytes_per_s`` and ``bench_rx_gbytes_per_s`` (at least 70). Both
+use MWr and CplD streams, whose returned traffic equals the traffic sent,
+because an MRd of 64 dwords returns five beats of completions for its one beat
+(DR-21).
+
+Status
+------
+
+RTL freeze is not yet declared. ``STREAMS``, the outline and every area figure
+above are first-outline estimates until then.
