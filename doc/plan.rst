@@ -450,8 +450,8 @@ register, two synchronizer stages and one cycle of sampling).
      - 64 beats
      - a pointer round trip of 12 beats
    * - host FIFOs
-     - 8 words
-     - a pointer round trip of 7.3 words
+     - 4 words
+     - half of a pointer round trip of 7.3 words
    * - reference queue
      - 128 entries per stream
      - an echo loop of 128 ns (one stream of one-beat TLPs)
@@ -478,7 +478,9 @@ Host FIFOs. A download word is seen by the core end after the write pointer
 register (2 ns) and its synchronizer (2.7 ns), and the freed entry returns
 after the read (0.9 ns), the read pointer register (0.9 ns), the ``hst_clk``
 synchronizer (6 ns) and the ready register (2 ns). The round trip of 14.5 ns
-is 7.3 ``hst_clk`` cycles, so 8 words keep the port at one word per cycle. The
+is 7.3 ``hst_clk`` cycles, so 4 words carry about one word every two host
+cycles. That is far more than descriptors and event records need, and it
+saves 1,024 flops and their enable muxes against 8 words. The
 upload FIFO drains at 0.5 words/ns while records can arrive two per core
 cycle, so a long burst of errors drops records, and counter 15 counts them.
 

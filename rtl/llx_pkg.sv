@@ -32,7 +32,7 @@ package llx_pkg;
   localparam int REPLAY_TLPS = 256;
   localparam int REF_DEPTH = 128;
   localparam int LINK_FIFO_DEPTH = 64;
-  localparam int HOST_FIFO_DEPTH = 8;
+  localparam int HOST_FIFO_DEPTH = 4;
   localparam int HOST_BITS = 128;
 
   // credit field widths
