@@ -170,7 +170,9 @@ TLP layout
 A TLP starts on a beat boundary and occupies dwords in this order: the
 sequence dword ``{20'h0, seq[11:0]}``, the four header dwords H0 to H3, then
 ``length`` payload dwords. Its LCRC is always dword 15 of its last beat, and
-every other dword after the payload is 0. A TLP therefore takes
+every other dword after the payload is 0. The ``end_dw`` field of the last beat is
+``(4 + length) mod 16``. For lengths 11, 27, 43 and 59 the last beat holds
+only the LCRC, and ``end_dw`` is then 15. A TLP therefore takes
 ceil((5 + length + 1) / 16) beats, one beat with no payload, and five at the
 largest payload of 64 dwords.
 
@@ -280,7 +282,8 @@ An Ack or Nak naming a sequence number that was never sent or is already
 purged (other than the last purged one) is a DLLP error and changes nothing.
 New TLPs wait while a replay runs. A new TLP whose beats are still being sent
 when a Nak is decoded is ended with ``nullified`` and taken back, and is sent
-again after the replay under the same sequence number.
+again after the replay under the same sequence number. A replay-timer expiry treats it the same way. InitFC
+DLLPs of each phase are sent once per type.
 
 Receive. The next expected sequence number starts at 0. A TLP with a good LCRC
 and the expected number is accepted, checked and acknowledged. One with a good
