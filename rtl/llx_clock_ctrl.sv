@@ -1,11 +1,15 @@
 // Regional clock enables
 
-module llx_clock_ctrl (
+module llx_clock_ctrl
+  import llx_pkg::*;
+(
   input  logic        clk,
   input  logic        any_core_reset,
   input  logic        core_reset,
 
   // wake sources
+  input  logic               run,
+  input  logic [STREAMS-1:0] stream_enable,
   input  logic        gen_busy,
   input  logic        gen_streams_running,
   input  logic        gen_iss_valid,
@@ -52,14 +56,28 @@ module llx_clock_ctrl (
   logic [2:0] fifo_hold;
   logic [2:0] ctrl_hold;
 
+  logic [STREAMS:0] stream_control_q;
+  logic stream_control_changed;
   logic gen_wake;
   logic tx_wake;
   logic rx_wake;
   logic fifo_wake;
   logic ctrl_wake;
 
+  // A write of RUN or STREAM_ENABLE must reach the generators while they are
+  // closed, because only they can tell whether a stream now runs.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      stream_control_q <= '0;
+    end else begin
+      stream_control_q <= {run, stream_enable};
+    end
+  end
+
+  assign stream_control_changed = stream_control_q != {run, stream_enable};
+
   // wake terms
-  assign gen_wake = gen_busy | gen_streams_running | desc_valid | tag_free_valid;
+  assign gen_wake = gen_busy | gen_streams_running | desc_valid | tag_free_valid | stream_control_changed;
   assign tx_wake = tx_busy | tx_unacked | gen_iss_valid | gen_streams_running | ack_owed | nak_owed
                  | rx_fifo_dllp_present | rx_on | link_init_due | inject_pending;
   assign rx_wake = rx_busy | rx_fifo_not_empty | gen_alloc_valid | ack_owed | nak_owed | tag_free_valid;

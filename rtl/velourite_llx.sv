@@ -301,6 +301,8 @@ module velourite_llx
     .clk                 (core_root),
     .any_core_reset      (any_core_reset),
     .core_reset          (core_reset),
+    .run                 (run),
+    .stream_enable       (stream_enable),
     .gen_busy            (gen_busy),
     .gen_streams_running (gen_streams_running),
     .gen_iss_valid       (iss_valid),
