@@ -26,7 +26,7 @@ design = {
         {"port": "core_clk", "period_ns": 0.9009, "target_ns": 0.9009},
         {"port": "lnk_clk", "period_ns": 1.0, "target_ns": 1.0},
         {"port": "hst_clk", "period_ns": 2.0, "target_ns": 2.0},
-        {"port": "scan_clk", "period_ns": None, "target_ns": 10.0},
+        {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0},
     ],
     "reset": {"port": "core_rst_n", "active": "low", "sync": False},
     "more_resets": [
