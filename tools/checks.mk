@@ -1,0 +1,8 @@
+# Tool commands of the project checks
+
+# Run an OpenROAD Tcl script in the router
+CHECK_PNR = laypnr -exit -no_init -threads 1
+
+# Simulate a netlist from a file list, in four states and without timing
+# $(call check_sim,FILE_LIST,TOP)
+check_sim = poppy sim -nospecify -f $(1) --top $(2) --seed 1
