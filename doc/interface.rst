@@ -209,7 +209,9 @@ The streams send three kinds of TLP. All headers are four dwords.
      - address bits 31 to 2 in 31:2, 0 in 1:0
      - payload seed
 
-``length`` is in dwords, 1 to 64. MWr carries tag 0. An MRd carries a tag from
+``length`` is in dwords, 1 to 64. MWr carries tag 0. In every header that
+carries a tag, tag bits 9 and 8 are H0 bits 23 and 19 and tag bits 7 to 0 are
+the tag byte shown. An MRd carries a tag from
 the block's pool of 1,024 and no payload. Payload dword *i* (counted from 0) of
 a TLP with seed *s* is ``xs32(s + i)``, where ``xs32(x)`` applies
 ``x ^= x << 13``, ``x ^= x >> 17`` and ``x ^= x << 5`` to a 32-bit value.
@@ -228,7 +230,11 @@ The receive checker sorts traffic as follows: a CplD whose completer ID is
 TLP is an echo of stream ``id[3:0]`` (requester ID for MWr and MRd, completer
 ID for CplD) and is compared with the oldest unmatched TLP that the stream
 sent: kind, length, tag, seed and address bits 14 to 2, then the payload
-regenerated from the seed.
+regenerated from the seed. The address is not compared for a CplD, whose
+header carries none. An echo that does not match its entry still consumes it.
+An echo that arrives while its stream's queue is empty consumes nothing. After
+a tag error, whether the tag stays in use is not specified; the error is
+counted.
 
 DLLPs
 -----
@@ -291,7 +297,9 @@ LCRC and an earlier number (a duplicate, 1 to 2,048 behind) is dropped and
 acknowledged again. One with a later number is dropped, counted as a sequence
 error, and answered with a Nak unless a Nak is already outstanding. A TLP with
 a bad LCRC is dropped, counted, and answered the same way. A nullified TLP with
-the uninverted LCRC is dropped silently. A Nak is outstanding from the time it
+the uninverted LCRC is dropped silently. Until initialization has received InitFC1 of all
+three types, received TLPs and Acks and Naks are ignored and not counted, so a
+link held after a core reset stays silent. A Nak is outstanding from the time it
 is scheduled until the next TLP is accepted. An Ack or Nak names the last
 accepted sequence number (4095 before the first). Acks are sent within
 ``ACK_DELAY`` core cycles of the first unacknowledged accepted TLP.
@@ -379,8 +387,8 @@ The register port uses a four-phase handshake. The host sets
 ``hst_reg_ack`` with the read data on ``hst_reg_rdata``, valid while the
 acknowledge is 1. The host then lowers ``hst_reg_req``, and the block lowers
 ``hst_reg_ack``. A new request may start once the acknowledge is 0. Addresses
-are byte addresses; bits 1:0 are ignored. Unlisted addresses read 0 and ignore
-writes.
+are byte addresses; bits 1:0 are ignored. Unlisted addresses and unlisted bits read 0, and
+writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +450,8 @@ writes.
 Error injection. A bit written 1 to ``INJECT`` arms one injection, and reads 1
 until it is applied. ``LCRC`` inverts bit 0 of the LCRC of the next new TLP, in
 the transmitted copy only. ``SEQ`` sends the next new TLP with its sequence
-number plus one, in the transmitted copy only. ``POISON`` sets EP in the next
+number plus one, in the transmitted copy only. Its LCRC covers the altered number, so the far
+end sees a sequence error, not an LCRC error. ``POISON`` sets EP in the next
 new TLP, stored copy included. ``NAK`` sends a Nak for the last accepted
 sequence number in the next DLLP slot. The replay buffer keeps the correct
 copy, so each injection is recovered by the far end's Nak and the replay.
