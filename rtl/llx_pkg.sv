@@ -3,7 +3,7 @@
 package llx_pkg;
 
   // sizing
-  localparam int STREAMS = 8;
+  localparam int STREAMS = 6;
   localparam int STREAM_BITS = 4;
 
   // beat layout
