@@ -174,7 +174,18 @@ module llx_resets (
   assign reg_port_enable = host_port_enable;
 
   // link start record, cleared only by the link reset
+  logic link_starting_q;
   logic link_starting_in_lnk;
+
+  // register the start in core so that one flop feeds the synchronizer
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      link_starting_q <= 1'b0;
+    end else begin
+      link_starting_q <= link_starting;
+    end
+  end
+
   logic link_started_q;
   logic link_started_in_core;
   logic link_held_q;
@@ -182,7 +193,7 @@ module llx_resets (
   llx_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_start_in_lnk (
     .clk     (lnk_clk),
     .reset   (~lnk_own_n),
-    .async_in(link_starting),
+    .async_in(link_starting_q),
     .sync_out(link_starting_in_lnk)
   );
 
