@@ -31,7 +31,7 @@ function:
 ci:
 	signoff lock
 	python3 scripts/design_json.py --check
-	signoff run $(CONFIG) --only lock,design,bench --out $(CI_DIR)/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/function
 	$(MAKE) place
 	signoff run $(CONFIG) --early $(BUILD_DIR)/placed.def --out $(CI_DIR)/early
 	$(MAKE) check_floorplan
