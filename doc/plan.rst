@@ -753,5 +753,11 @@ because an MRd of 64 dwords returns five beats of completions for its one beat
 Status
 ------
 
-RTL freeze is not yet declared. ``STREAMS``, the outline and every area figure
-above are first-outline estimates until then.
+RTL freeze is declared at six streams. From then on an RTL change needs a
+reason from a report, a review or a failing test. The outline was fixed at
+freeze from the measured area of that RTL: 14,021 um2 of standard cells with
+scan flops, 12% more for tree and repair buffers, and 22,753 um2 of macros,
+at 66% of the core and 1.3 tall by 1 wide, give a core of 58,267 um2 and a
+die of 212.814 x 276.480 um (1,020 rows of 3,921 sites). The macro bands keep
+the coordinates of the first outline; the north and east bands move with
+their edges.

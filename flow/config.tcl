@@ -22,6 +22,11 @@ set utilization 0.66
 set aspect_ratio 1.3
 set buffer_allowance 0.12
 set first_outline {208.0 270.0}
+
+# RTL freeze fixed the outline from the measured area of six streams: 14,021
+# um2 of cells with scan, a 12% buffer allowance and 22,753 um2 of macros at
+# 66% of the core, 1.3 tall by 1 wide.
+set frozen_outline {212.814 276.480}
 set core_margin 0.54
 set macro_halo 1.0
 set tap_distance 25

@@ -40,6 +40,12 @@ set measured_height [expr {$aspect_ratio * ($measured_width - 2 * $core_margin) 
 lassign $first_outline first_width first_height
 set target_width [expr {max($measured_width, $first_width)}]
 set target_height [expr {max($measured_height, $first_height)}]
+
+# Hold the outline fixed at RTL freeze
+if {[info exists frozen_outline]} {
+  lassign $frozen_outline target_width target_height
+  puts [format "floorplan: frozen outline %.3f x %.3f um" $target_width $target_height]
+}
 puts [format "floorplan: measured outline %.1f x %.1f um, first outline %.1f x %.1f um" \
   $measured_width $measured_height $first_width $first_height]
 

@@ -1,0 +1,358 @@
+# Velourite-LLX clock trunk and trees
+
+source flow/open_corners.tcl
+load_stage placed
+
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set regions {gen tx rx fifo ctrl}
+set clock_ports {core_clk lnk_clk hst_clk scan_clk}
+
+proc microns {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc move_cell {cell x y} {
+  set inst [sta::sta_to_db_inst $cell]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc cell_location {cell} {
+  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+  list [microns $x] [microns $y]
+}
+
+proc sink_centroid {pins} {
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach pin $pins {
+    lassign [cell_location [get_cells -of_objects $pin]] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+  set count [llength $pins]
+  list [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+}
+
+# Give an inserted buffer a plain name
+proc name_buffer {buffer inst_name} {
+  [sta::sta_to_db_inst $buffer] rename $inst_name
+}
+
+# Buffer the ports that meet logic directly
+# Sign-off wants a buffer or a register at every switching port. A port
+# whose net reaches other logic gets a buffer at its pin, which later
+# repairs keep.
+set port_count 0
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[lsearch -exact $clock_ports $name] >= 0} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $port]
+  if {[llength $net] == 0} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  } else {
+    set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {[llength $cells] == 0} {
+    continue
+  }
+  set buffered 1
+  foreach cell $cells {
+    if {![regexp {^(BUF|SDF|DFF)} [get_property $cell ref_name]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set pin_box [[$block findBTerm $name] getBBox]
+  set location [list [microns [$pin_box xMin]] [microns [$pin_box yMin]]]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_full_name $net] \
+    -location $location -buffer_name u_port_$port_count -net_name port_$port_count]
+  name_buffer $buffer u_port_$port_count
+  set_dont_touch $buffer
+  incr port_count
+}
+puts "cts: $port_count ports buffered"
+
+# Place each regional gate at the centre of its sinks
+# The enable flop and any buffer between it and the gate move along, so that
+# the enable path stays a short wire.
+set taps [dict create]
+foreach region $regions {
+  set gate [get_cells u_gate_${region}.u_icg]
+  set sinks [tree_sinks [gate_output_net $region]]
+  lassign [sink_centroid $sinks] x y
+  move_cell $gate $x $y
+  dict set taps $region [list $x $y]
+
+  set enable_net [get_nets -of_objects [get_pins u_gate_${region}.u_icg/ENA]]
+  for {set step 0} {$step < 4} {incr step} {
+    set driver [get_pins -quiet -of_objects $enable_net -filter "direction == output"]
+    if {[llength $driver] == 0} {
+      break
+    }
+    set driver_cell [get_cells -of_objects $driver]
+    set buffer [is_clock_buffer $driver_cell]
+    if {!$buffer && ![regexp {^(SDF|DFF)} [get_property $driver_cell ref_name]]} {
+      break
+    }
+    move_cell $driver_cell [expr {$x + 1.0 + $step}] $y
+    if {!$buffer} {
+      break
+    }
+    set enable_net [get_nets -of_objects [get_pins -of_objects $driver_cell -filter "direction == input"]]
+  }
+  puts [format "cts: %s tap at %.1f %.1f for %d sinks" $region $x $y [llength $sinks]]
+}
+
+# Put the hub in the corridor at the mean height of the taps
+set root_mux [get_cells u_core_clock_mux.u_mux]
+set root_pin [[$block findBTerm core_clk] getBBox]
+set corridor_x [microns [expr {([$root_pin xMin] + [$root_pin xMax]) / 2}]]
+set hub_y 0.0
+foreach region $regions {
+  set hub_y [expr {$hub_y + [lindex [dict get $taps $region] 1]}]
+}
+set hub_y [expr {$hub_y / [llength $regions]}]
+set hub [list $corridor_x $hub_y]
+puts [format "cts: hub at %.1f %.1f" $corridor_x $hub_y]
+
+# Build the trunk
+# Trunk and tree buffers are SLVT, which takes about 40 ps off the insertion
+# for a few hundred cells. The root buffer sits under the mux and drives the
+# corridor. At the hub one buffer drives each tap and one the ungated branch,
+# so each tap can be sized alone to even out the arrivals.
+set trunk_cell BUFx16f_ASAP7_75t_SL
+lassign [cell_location $root_mux] mux_x mux_y
+set buffer [insert_buffer -buffer_cell $trunk_cell -net [get_full_name [driven_net $root_mux]] \
+  -location [list $mux_x [expr {$mux_y - 2.0}]] \
+  -buffer_name u_trunk_root -net_name trunk_root]
+name_buffer $buffer u_trunk_root
+
+# Repeat the corridor halfway to the hub
+set buffer [insert_buffer -buffer_cell $trunk_cell -net [get_full_name [driven_net [get_cells u_trunk_root]]] \
+  -location [list $corridor_x [expr {($mux_y + $hub_y) / 2.0}]] \
+  -buffer_name u_trunk_corridor -net_name trunk_corridor]
+name_buffer $buffer u_trunk_corridor
+
+foreach region $regions {
+  set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins u_gate_${region}.u_icg/CLK] \
+    -location $hub -buffer_name u_trunk_$region -net_name trunk_$region]
+  name_buffer $buffer u_trunk_$region
+}
+
+set free_sinks {}
+foreach pin [get_pins -of_objects [driven_net [get_cells u_trunk_corridor]] -filter "direction == input"] {
+  if {![string match u_trunk_* [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend free_sinks $pin
+  }
+}
+set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $free_sinks \
+  -location $hub -buffer_name u_trunk_free -net_name trunk_free]
+name_buffer $buffer u_trunk_free
+puts "cts: ungated branch with [llength $free_sinks] sinks"
+
+# Name each trunk net after its driver
+set trunk_buffers [concat u_trunk_root u_trunk_corridor [lmap region $regions {string cat u_trunk_ $region}] u_trunk_free]
+foreach name $trunk_buffers {
+  [sta::sta_to_db_net [driven_net [get_cells $name]]] rename [string range $name 2 end]
+}
+
+# Give the trunk a double spacing rule
+# The kit's width table allows 0.032 um and then 0.16 um on M6 and M7, so a
+# double width wire breaks it. The trunk keeps the least width and takes
+# twice the spacing.
+create_ndr -name trunk_rule -spacing *2
+set trunk_nets [lmap name [lrange $trunk_buffers 0 end-1] {driven_net [get_cells $name]}]
+foreach net $trunk_nets {
+  assign_ndr -ndr trunk_rule -net [get_full_name $net]
+  [sta::sta_to_db_net $net] setSigType CLOCK
+}
+detailed_placement
+
+# Time the trunk with propagated clocks
+read_constraints_after_tree
+
+# Roots of the trees below the trunk
+set tree_roots [dict create]
+foreach region $regions {
+  dict set tree_roots $region [gate_output_net $region]
+}
+dict set tree_roots free [driven_net [get_cells u_trunk_free]]
+dict set tree_roots lnk [driven_net [get_cells u_lnk_clock_mux.u_mux]]
+dict set tree_roots hst [driven_net [get_cells u_hst_clock_mux.u_mux]]
+
+# Build the regional, ungated, link and host trees
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set tree_net_names {}
+dict for {tree net} $tree_roots {
+  lappend tree_net_names [get_full_name $net]
+}
+clock_tree_synthesis -clk_nets $tree_net_names \
+  -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL \
+  -max_skew 25 -max_sink_slew 75
+
+# Even out the tap arrivals
+# Each tap buffer takes the size whose arrival comes nearest a point 8 ps
+# ahead of the latest tap, which keeps the spread near 10 ps with the taps as
+# early as they can be. The sizes load the corridor net too, so the choice is
+# made twice. Weaker sizes are left out, since their slow edges also slow the
+# gates.
+set tap_sizes {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f}
+proc tap_arrival {region} {
+  get_property [get_pins u_gate_${region}.u_icg/CLK] arrival_max_rise
+}
+proc size_tap {region size} {
+  set inst [sta::sta_to_db_inst [get_cells u_trunk_$region]]
+  $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+}
+
+foreach region $regions {
+  size_tap $region [lindex $tap_sizes 0]
+}
+estimate_parasitics -placement
+set latest_region [lindex $regions 0]
+foreach region $regions {
+  if {[tap_arrival $region] > [tap_arrival $latest_region]} {
+    set latest_region $region
+  }
+}
+foreach pass {1 2} {
+  set target_tap [expr {[tap_arrival $latest_region] - 8.0}]
+  foreach region $regions {
+    if {$region eq $latest_region} {
+      continue
+    }
+    set best_size [lindex $tap_sizes 0]
+    set best_error 1e9
+    foreach size $tap_sizes {
+      size_tap $region $size
+      estimate_parasitics -placement
+      set error [expr {abs([tap_arrival $region] - $target_tap)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best_size $size
+      }
+    }
+    size_tap $region $best_size
+  }
+  estimate_parasitics -placement
+}
+estimate_parasitics -placement
+foreach region $regions {
+  puts [format "cts: %s tap %s, %.1f ps" $region [get_property [get_cells u_trunk_$region] ref_name] [tap_arrival $region]]
+}
+
+# Keep the trunk as built
+# The ungated branch buffer stays free until its tree is padded.
+set_dont_touch [get_cells -filter "name != u_trunk_free" u_trunk_*]
+foreach net $trunk_nets {
+  set_dont_touch $net
+}
+
+# Pad the earlier trees to the latest regional tree
+# Pads go between the gate and the tree, and between the ungated branch
+# buffer and its tree, so the tap arrivals stay as they are.
+# Each pad adds about 25 ps, so a tree within 13 ps of the target gets none.
+set pad_cell BUFx4_ASAP7_75t_L
+proc tree_mean {net} {
+  lindex [arrival_figures [tree_sinks $net]] 2
+}
+proc pad_tree {name net location} {
+  set pad_count [llength [get_cells -quiet u_pad_${name}_*]]
+  set buffer [insert_buffer -buffer_cell $::pad_cell -net [get_full_name $net] -location $location \
+    -buffer_name u_pad_${name}_$pad_count -net_name pad_${name}_$pad_count]
+  name_buffer $buffer u_pad_${name}_$pad_count
+}
+
+# Give a pad that overshoots a faster cell
+proc trim_pad {name driver target} {
+  set last [expr {[llength [get_cells u_pad_${name}_*]] - 1}]
+  set pad [sta::sta_to_db_inst [get_cells u_pad_${name}_$last]]
+  set best [[$pad getMaster] getName]
+  set best_error 1e9
+  foreach size {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
+    $pad swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set error [expr {abs([tree_mean [driven_net $driver]] - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $size
+    }
+  }
+  $pad swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+}
+
+estimate_parasitics -placement
+set target 0.0
+foreach region $regions {
+  set target [expr {max($target, [tree_mean [gate_output_net $region]])}]
+}
+puts [format "cts: latest regional tree %.1f ps" $target]
+
+set padded [concat $regions free]
+foreach name $padded {
+  for {set pad 0} {$pad < 8} {incr pad} {
+    if {$name eq "free"} {
+      set driver [get_cells u_trunk_free]
+    } else {
+      set driver [get_cells u_gate_${name}.u_icg]
+    }
+    set net [driven_net $driver]
+    set mean [tree_mean $net]
+    if {$target - $mean < 13.0} {
+      break
+    }
+    pad_tree $name $net [cell_location $driver]
+    estimate_parasitics -placement
+    if {[tree_mean [driven_net $driver]] > $target + 5.0} {
+      trim_pad $name $driver $target
+      break
+    }
+  }
+  puts [format "cts: %s tree %.1f ps after %d pads" $name [tree_mean [driven_net $driver]] $pad]
+}
+set_dont_touch [get_cells -quiet u_pad_*]
+set_dont_touch [get_cells u_trunk_free]
+
+detailed_placement
+estimate_parasitics -placement
+file mkdir $build_dir/reports
+report_clock_structure $build_dir/reports/cts_clocks_built.rpt
+
+# Repair timing behind the tree
+read_constraints_after_tree
+add_shift_mode
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+save_stage cts
+
+# Report
+report_clock_structure $build_dir/reports/cts_clocks.rpt
+report_clock_skew > $build_dir/reports/cts_skew.rpt
+report_clock_latency > $build_dir/reports/cts_latency.rpt
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_scene_slacks cts
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $build_dir/reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 > $build_dir/reports/cts_hold.rpt
+report_design_area
+puts "cts: reports in $build_dir/reports"

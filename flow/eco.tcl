@@ -1,0 +1,64 @@
+# Velourite-LLX routed ECO
+
+source flow/open_corners.tcl
+load_stage detail_route
+read_constraints_after_tree
+add_shift_mode
+
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_dont_use $dont_use_cells
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Time the routed database
+extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+write_spef $build_dir/eco_input.spef
+read_spef $build_dir/eco_input.spef
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+report_tns
+
+# Repair the last misses in place
+# Hold keeps 5 ps in hand, because sign-off reads hold a few ps worse than
+# the flow. The edits stay inside an incremental global route, so the
+# router takes up only the nets that they touched. A database that meets
+# both passes through unchanged, since each reroute can disturb clean wires.
+set hold_target 5.0
+if {$setup_before < 0.0 || $hold_before < $hold_target} {
+  global_route -start_incremental
+  repair_design
+  if {$setup_before < 0.0} {
+    repair_timing -setup -skip_last_gasp
+  }
+  repair_timing -hold -hold_margin $hold_target
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+
+  detailed_route -output_drc $report_dir/eco_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter 64 -verbose 1
+} else {
+  puts "eco: setup and hold met, nothing to repair"
+  drt::check_drc -output_file $report_dir/eco_drc.rpt
+}
+
+set drc_count [count_violations $report_dir/eco_drc.rpt]
+puts "eco: $drc_count router violations"
+
+save_stage eco
+
+# Time again on extracted wires
+extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+write_spef $build_dir/eco.spef
+read_spef $build_dir/eco.spef
+puts [format "eco: after, setup %.1f ps, hold %.1f ps (before %.1f, %.1f)" \
+  [worst_slack -max] [worst_slack -min] $setup_before $hold_before]
+report_tns
+report_scene_slacks eco
+report_clock_structure $report_dir/eco_clocks.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $report_dir/eco_setup.rpt
+report_checks -path_delay min -group_path_count 10 > $report_dir/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.rpt
+puts "eco: reports in $report_dir"

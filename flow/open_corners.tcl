@@ -1,0 +1,266 @@
+# Velourite-LLX loading at both corners
+
+source flow/config.tcl
+
+# Pick the corners
+# A view of the block for the chip top must come from a session with one
+# corner loaded, or the fast view takes the slow clock-to-output.
+set corners {slow fast}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+puts "load: corners $corners"
+
+# Read the technology, cells and macros
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_flavors {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+
+# Read each corner
+# The macros have a typical view only, so the same file serves both corners.
+set lib_dir $platform_dir/lib/NLDM
+set corner_code [dict create slow SS fast FF]
+set corner_libraries [dict create]
+foreach corner $corners {
+  set code [dict get $corner_code $corner]
+  set files {}
+  foreach vt {LVT SLVT} {
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
+  }
+  foreach macro $macro_masters {
+    lappend files $lib_dir/$macro.lib
+  }
+  foreach file $files {
+    read_liberty -corner $corner $file
+  }
+  dict set corner_libraries $corner $files
+}
+
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Cells that repairs may not add
+# Scan flops, clock gates and latches come only from the netlist, and
+# DFFHQx4 has no scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DHL* DLL*}
+
+# Route clock nets that reach no register on M6 and M7
+# That covers the trunk and the upper levels of each tree, and the estimates
+# price those nets by these layers too.
+set trunk_layers M6-M7
+
+# Clock and wire estimates
+# The platform prices clock wires at 51 ohm/um, where the tree runs on M5 and
+# above at 19 ohm/um or less, so clock wires take M5's values.
+proc set_wire_values {} {
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+proc load_stage {name} {
+  puts "load: $::build_dir/$name.odb"
+  read_db $::build_dir/$name.odb
+  set_mode func
+  read_sdc $::func_sdc
+  set_wire_values
+}
+
+proc save_stage {name} {
+  puts "save: $::build_dir/$name.odb and .def"
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}
+
+# Re-read the constraints behind a built tree
+# The port budgets follow the mean arrival at the port registers, which the
+# SDC takes from the tree once clock_tree_built is set.
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::func_sdc
+}
+
+# Add scan shift as a second mode
+# Shift puts every flop on scan_clk, so crossings and port paths that the
+# functional mode leaves out get hold checks of their own. Repairs that run
+# after this see both modes at both corners.
+proc add_shift_mode {} {
+  read_sdc -mode shift $::shift_sdc
+  foreach corner $::corners {
+    define_scene shift_$corner -mode shift -liberty [dict get $::corner_libraries $corner]
+  }
+  set_scene [lindex $::corners 0]
+  puts "load: shift mode added at $::corners"
+}
+
+# Print the worst slacks of every scene
+proc report_scene_slacks {stage} {
+  foreach scene [concat $::corners [lmap corner $::corners {string cat shift_ $corner}]] {
+    puts [format "%s: %-10s setup %8.1f ps, hold %6.1f ps, setup tns %.1f ps" $stage $scene \
+      [worst_slack -max -scene $scene] [worst_slack -min -scene $scene] [total_negative_slack -max -scene $scene]]
+  }
+}
+
+# Clock tree walks
+proc is_clock_buffer {cell} {
+  regexp {^(BUF|CKINV|INV|HB)} [get_property $cell ref_name]
+}
+
+proc driven_net {cell} {
+  get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]
+}
+
+# Return the sink pins below a clock net, through the buffers of its tree
+proc tree_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach pin [get_pins -quiet -of_objects $current -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[is_clock_buffer $cell]} {
+        lappend queue [driven_net $cell]
+      } else {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+
+# Return the nets of a tree that drive sinks directly
+proc tree_leaf_nets {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    set drives_sink 0
+    foreach pin [get_pins -quiet -of_objects $current -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[is_clock_buffer $cell]} {
+        lappend queue [driven_net $cell]
+      } else {
+        set drives_sink 1
+      }
+    }
+    if {$drives_sink} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+# Split sink pins into register pins and macro pins
+proc split_sinks {pins} {
+  set registers {}
+  set macros {}
+  foreach pin $pins {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      lappend macros $pin
+    } else {
+      lappend registers $pin
+    }
+  }
+  list $registers $macros
+}
+
+proc gate_output_net {region} {
+  driven_net [get_cells u_gate_${region}.u_icg]
+}
+
+proc arrival_figures {pins} {
+  set late {}
+  set early {}
+  foreach pin $pins {
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  if {[llength $late] == 0} {
+    return {0 0 0 0 0}
+  }
+  set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+  list [llength $late] [tcl::mathfunc::min {*}$late] $mean [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]
+}
+
+# Write the trunk and tree figures
+# Late figures are the slow corner with the late derate, early ones the fast
+# corner with the early derate.
+proc report_clock_structure {path} {
+  set regions {gen tx rx fifo ctrl}
+  set out [open $path w]
+  puts $out [format "%-8s %10s %10s" tap late_ps early_ps]
+  set tap_late {}
+  set tap_early {}
+  foreach region $regions {
+    set pin [get_pins u_gate_${region}.u_icg/CLK]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    lappend tap_late $late
+    lappend tap_early $early
+    puts $out [format "%-8s %10.1f %10.1f" $region $late $early]
+  }
+  set tap_spread [expr {[tcl::mathfunc::max {*}$tap_late] - [tcl::mathfunc::min {*}$tap_late]}]
+  set tap_spread_early [expr {[tcl::mathfunc::max {*}$tap_early] - [tcl::mathfunc::min {*}$tap_early]}]
+  puts $out [format "tap spread late %.1f ps, early %.1f ps" $tap_spread $tap_spread_early]
+  puts $out ""
+  puts $out [format "%-8s %6s %9s %9s %9s %9s %9s" tree sinks min_ps mean_ps max_ps spread_ps early_ps]
+  set all_late {}
+  set trees {}
+  foreach region $regions {
+    lappend trees $region [gate_output_net $region]
+  }
+  set free_buffer [get_cells -quiet u_trunk_free]
+  if {[llength $free_buffer] > 0} {
+    lappend trees free [driven_net $free_buffer]
+  }
+  foreach {name net} $trees {
+    lassign [split_sinks [tree_sinks $net]] registers macros
+    foreach kind {registers macros} label [list $name "$name.mac"] {
+      lassign [arrival_figures [set $kind]] count low mean high early
+      if {$count == 0} {
+        continue
+      }
+      puts $out [format "%-8s %6d %9.1f %9.1f %9.1f %9.1f %9.1f" $label $count $low $mean $high [expr {$high - $low}] $early]
+      lappend all_late $low $high
+    }
+  }
+  set insertion [tcl::mathfunc::max {*}$all_late]
+  set spread [expr {$insertion - [tcl::mathfunc::min {*}$all_late]}]
+  puts $out [format "core_clk insertion %.1f ps, spread %.1f ps over all sinks" $insertion $spread]
+  foreach clock_name {lnk hst} {
+    set net [driven_net [get_cells u_${clock_name}_clock_mux.u_mux]]
+    lassign [split_sinks [tree_sinks $net]] registers macros
+    foreach kind {registers macros} label [list $clock_name "$clock_name.mac"] {
+      lassign [arrival_figures [set $kind]] count low mean high early
+      if {$count > 0} {
+        puts $out [format "%-8s %6d %9.1f %9.1f %9.1f %9.1f %9.1f" $label $count $low $mean $high [expr {$high - $low}] $early]
+      }
+    }
+  }
+  close $out
+  puts [format "clocks: tap spread %.1f ps late, %.1f ps early; insertion %.1f ps, spread %.1f ps" \
+    $tap_spread $tap_spread_early $insertion $spread]
+}
+
+# Count the violations in a router report
+proc count_violations {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set count 0
+  set report [open $path]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $report
+  return $count
+}

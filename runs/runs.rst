@@ -1,0 +1,74 @@
+Runs
+====
+
+Each row is one run that decided something. Slacks are at SS in ``func``
+mode with the specification's derates and uncertainty; hold is the worst at
+FF unless the row says otherwise. Placement rows have ideal clocks and
+estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router DRC
+     - Area (um2)
+     - Record
+   * - Trial synthesis, 5 to 8 streams
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 34,272 to 35,902
+     - ``runs/sizing.rst``
+   * - First placement, 8 streams
+     - detailed placement
+     - +74
+     - 0
+     - 
+     - 0 (global route trial)
+     - 
+     - 35,902 synthesized
+     - ``runs/first_placement.rst``
+   * - First placement, 6 streams
+     - detailed placement
+     - +45
+     - 0
+     - 
+     - 
+     - 
+     - 34,837 synthesized
+     - ``runs/first_placement.rst``
+   * - A: routed, 8 streams
+     - GDS
+     - +23.6
+     - 0
+     - +9.6
+     - 49 edges, free tracks
+     - 2,019
+     - 216.1 x 280.5 die
+     - ``runs/routing.rst``
+   * - B: routed, 6 streams, frozen outline
+     - GDS
+     - +93.4
+     - 0
+     - +9.4
+     - 63 edges, free tracks
+     - 2,006
+     - 212.8 x 276.5 die
+     - ``runs/routing.rst``
+   * - C: queues in two columns of three
+     - global route
+     - -407
+     - -107,735
+     - -133
+     - 7,343 edges
+     - 
+     - 212.8 x 276.5 die
+     - ``runs/routing.rst``
