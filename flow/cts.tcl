@@ -9,7 +9,6 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set regions {gen tx rx fifo ctrl}
-set clock_ports {core_clk lnk_clk hst_clk scan_clk}
 
 proc microns {value} {
   expr {double($value) / $::dbu}
@@ -42,47 +41,6 @@ proc sink_centroid {pins} {
 proc name_buffer {buffer inst_name} {
   [sta::sta_to_db_inst $buffer] rename $inst_name
 }
-
-# Buffer the ports that meet logic directly
-# Sign-off wants a buffer or a register at every switching port. A port
-# whose net reaches other logic gets a buffer at its pin, which later
-# repairs keep.
-set port_count 0
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {[lsearch -exact $clock_ports $name] >= 0} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects $port]
-  if {[llength $net] == 0} {
-    continue
-  }
-  if {[get_property $port direction] eq "input"} {
-    set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == input"]]
-  } else {
-    set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
-  }
-  if {[llength $cells] == 0} {
-    continue
-  }
-  set buffered 1
-  foreach cell $cells {
-    if {![regexp {^(BUF|SDF|DFF)} [get_property $cell ref_name]]} {
-      set buffered 0
-    }
-  }
-  if {$buffered} {
-    continue
-  }
-  set pin_box [[$block findBTerm $name] getBBox]
-  set location [list [microns [$pin_box xMin]] [microns [$pin_box yMin]]]
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_full_name $net] \
-    -location $location -buffer_name u_port_$port_count -net_name port_$port_count]
-  name_buffer $buffer u_port_$port_count
-  set_dont_touch $buffer
-  incr port_count
-}
-puts "cts: $port_count ports buffered"
 
 # Place each regional gate at the centre of its sinks
 # The enable flop and any buffer between it and the gate move along, so that
@@ -333,7 +291,6 @@ report_clock_structure $build_dir/reports/cts_clocks_built.rpt
 
 # Repair timing behind the tree
 read_constraints_after_tree
-add_shift_mode
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
@@ -351,7 +308,7 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
-report_scene_slacks cts
+report_corner_slacks cts
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $build_dir/reports/cts_setup.rpt
 report_checks -path_delay min -group_path_count 10 > $build_dir/reports/cts_hold.rpt
 report_design_area

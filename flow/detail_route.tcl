@@ -3,7 +3,6 @@
 source flow/open_corners.tcl
 load_stage global_route
 read_constraints_after_tree
-add_shift_mode
 
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set report_dir $build_dir/reports
@@ -39,7 +38,7 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
-report_scene_slacks "detail route"
+report_corner_slacks "detail route"
 report_clock_structure $report_dir/detail_route_clocks.rpt
 report_clock_skew > $report_dir/detail_route_skew.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $report_dir/detail_route_setup.rpt

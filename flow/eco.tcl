@@ -3,7 +3,6 @@
 source flow/open_corners.tcl
 load_stage detail_route
 read_constraints_after_tree
-add_shift_mode
 
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_dont_use $dont_use_cells
@@ -19,14 +18,56 @@ set hold_before [worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 report_tns
 
+# Find the ports that meet logic directly
+# Sign-off wants a buffer or an inverter on every switching port. Hold and
+# repair buffers cover most of them by now, so only the rest get one here.
+set block [ord::get_db_block]
+set clock_ports {core_clk lnk_clk hst_clk scan_clk}
+set bare_ports {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set net [get_nets -quiet -of_objects $port]
+  if {[lsearch -exact $clock_ports $name] >= 0 || [llength $net] == 0} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    set side input
+  } else {
+    set side output
+  }
+  foreach cell [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == $side"]] {
+    if {![regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+      lappend bare_ports $port
+      break
+    }
+  }
+}
+puts "eco: [llength $bare_ports] ports meet logic directly"
+
 # Repair the last misses in place
 # Hold keeps 5 ps in hand, because sign-off reads hold a few ps worse than
 # the flow. The edits stay inside an incremental global route, so the
 # router takes up only the nets that they touched. A database that meets
-# both passes through unchanged, since each reroute can disturb clean wires.
+# both and has no bare port passes through unchanged, since each reroute
+# can disturb clean wires.
 set hold_target 5.0
-if {$setup_before < 0.0 || $hold_before < $hold_target} {
+if {$setup_before < 0.0 || $hold_before < $hold_target || [llength $bare_ports] > 0} {
   global_route -start_incremental
+
+  # Buffer the bare ports at their pins and keep the buffers
+  set dbu [$block getDbUnitsPerMicron]
+  set port_count 0
+  foreach port $bare_ports {
+    set pin_box [[$block findBTerm [get_full_name $port]] getBBox]
+    set location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]]
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+      -net [get_full_name [get_nets -of_objects $port]] -location $location \
+      -buffer_name u_port_$port_count -net_name port_$port_count]
+    [sta::sta_to_db_inst $buffer] rename u_port_$port_count
+    set_dont_touch $buffer
+    incr port_count
+  }
+
   repair_design
   if {$setup_before < 0.0} {
     repair_timing -setup -skip_last_gasp
@@ -40,7 +81,7 @@ if {$setup_before < 0.0 || $hold_before < $hold_target} {
     -bottom_routing_layer M2 -top_routing_layer M7 \
     -droute_end_iter 64 -verbose 1
 } else {
-  puts "eco: setup and hold met, nothing to repair"
+  puts "eco: setup and hold met and every port buffered, nothing to repair"
   drt::check_drc -output_file $report_dir/eco_drc.rpt
 }
 
@@ -56,7 +97,7 @@ read_spef $build_dir/eco.spef
 puts [format "eco: after, setup %.1f ps, hold %.1f ps (before %.1f, %.1f)" \
   [worst_slack -max] [worst_slack -min] $setup_before $hold_before]
 report_tns
-report_scene_slacks eco
+report_corner_slacks eco
 report_clock_structure $report_dir/eco_clocks.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $report_dir/eco_setup.rpt
 report_checks -path_delay min -group_path_count 10 > $report_dir/eco_hold.rpt

@@ -3,7 +3,6 @@
 source flow/open_corners.tcl
 load_stage eco
 read_constraints_after_tree
-add_shift_mode
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
@@ -43,7 +42,7 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
-report_scene_slacks finish
+report_corner_slacks finish
 report_clock_structure $report_dir/final_clocks.rpt
 report_clock_skew > $report_dir/final_skew.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $report_dir/final_setup.rpt

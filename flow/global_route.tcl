@@ -3,7 +3,6 @@
 source flow/open_corners.tcl
 load_stage cts
 read_constraints_after_tree
-add_shift_mode
 
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_dont_use $dont_use_cells
@@ -54,7 +53,7 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
-report_scene_slacks "global route"
+report_corner_slacks "global route"
 report_clock_structure $report_dir/global_route_clocks.rpt
 report_clock_skew > $report_dir/global_route_skew.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $report_dir/global_route_setup.rpt

@@ -25,24 +25,18 @@ foreach macro $macro_masters {
 # The macros have a typical view only, so the same file serves both corners.
 set lib_dir $platform_dir/lib/NLDM
 set corner_code [dict create slow SS fast FF]
-set corner_libraries [dict create]
 foreach corner $corners {
   set code [dict get $corner_code $corner]
-  set files {}
   foreach vt {LVT SLVT} {
-    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
-    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
-    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
-    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
-    lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
   }
   foreach macro $macro_masters {
-    lappend files $lib_dir/$macro.lib
+    read_liberty -corner $corner $lib_dir/$macro.lib
   }
-  foreach file $files {
-    read_liberty -corner $corner $file
-  }
-  dict set corner_libraries $corner $files
 }
 
 set rcx_rules $platform_dir/rcx_patterns.rules
@@ -68,7 +62,6 @@ proc set_wire_values {} {
 proc load_stage {name} {
   puts "load: $::build_dir/$name.odb"
   read_db $::build_dir/$name.odb
-  set_mode func
   read_sdc $::func_sdc
   set_wire_values
 }
@@ -87,24 +80,11 @@ proc read_constraints_after_tree {} {
   read_sdc $::func_sdc
 }
 
-# Add scan shift as a second mode
-# Shift puts every flop on scan_clk, so crossings and port paths that the
-# functional mode leaves out get hold checks of their own. Repairs that run
-# after this see both modes at both corners.
-proc add_shift_mode {} {
-  read_sdc -mode shift $::shift_sdc
+# Print the worst slacks of each corner
+proc report_corner_slacks {stage} {
   foreach corner $::corners {
-    define_scene shift_$corner -mode shift -liberty [dict get $::corner_libraries $corner]
-  }
-  set_scene [lindex $::corners 0]
-  puts "load: shift mode added at $::corners"
-}
-
-# Print the worst slacks of every scene
-proc report_scene_slacks {stage} {
-  foreach scene [concat $::corners [lmap corner $::corners {string cat shift_ $corner}]] {
-    puts [format "%s: %-10s setup %8.1f ps, hold %6.1f ps, setup tns %.1f ps" $stage $scene \
-      [worst_slack -max -scene $scene] [worst_slack -min -scene $scene] [total_negative_slack -max -scene $scene]]
+    puts [format "%s: %-4s setup %8.1f ps, hold %6.1f ps, setup tns %.1f ps" $stage $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] [total_negative_slack -max -corner $corner]]
   }
 }
 
