@@ -8,8 +8,9 @@ failing case, its severity, the fix now in *Velourite-LLX plan* (or the reason
 for none) and the bench run, assertion, model or check that covers it. DR-1 to
 DR-12 come from the review of the architecture, DR-13 to DR-17 from the second
 review of its clocking and resets, and DR-18 onward from a check of the plan's
-floorplan, budgets and resets. The status is "planned" until the covering run
-passes.
+floorplan, budgets and resets. DR-26 to DR-28 come from the protocol models.
+The status gives what the covering run showed at the landing of the routed
+layout.
 
 Bench runs are named as in the testbench: workload, line_rate, credits,
 tags_full, split, gating, nak, replay, inject, resets, registers and errors.
@@ -36,7 +37,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
        generator it granted.
      - credits run (headroom 0 and 1 of each type, all streams eligible,
        UpdateFC in the grant cycle), assertion on consumed, ``make model``
-     - planned
+     - passes
    * - DR-2
      - Two parts of one split completion arrive back to back. Part 2 reads the
        byte count before part 1 writes it back, a false byte-count error. Four
@@ -48,7 +49,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
        credits, so ``lnk_rx_ready`` is its only brake.
      - split run (one tag and one bank back to back), line_rate run with
        random tags
-     - planned
+     - passes
    * - DR-3
      - With ``fifo`` closed the receive FIFO's write-pointer synchronizer
        stops, empty never falls and the link stalls. A register request behind
@@ -60,7 +61,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
        ``rx`` open, and every enable is forced on during any core-side reset.
      - gating run (each region woken by its own source), resets run with
        regions closed, enable report
-     - planned
+     - passes
    * - DR-4
      - One stream alternating MWr and MRd can hold 254 entries against a
        128-entry reference queue when the far end's loop exceeds about 50 ns.
@@ -70,7 +71,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
        and, for an MRd, a free tag at the allocation pointer.
      - tags_full run (partner holds echoes and completions until every queue
        and tag is full), overflow and double-tag assertions
-     - planned
+     - passes
    * - DR-5
      - A Gray pointer bound of 1.0 ns is longer than the 0.9009 ns core
        period. A write pointer stepping 2, 3, 4 can be sampled as 5, so entry 4
@@ -80,7 +81,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
        0.8 ns, the locked limit. Bits of one step then arrive within
        0.86 ns, launch skew included.
      - sign-off constraint and crossing checks in both modes
-     - planned
+     - early sign-off passes; crossing check not yet run whole
    * - DR-6
      - A Nak arrives while a five-beat TLP is half sent. If the nullified TLP
        stays in the replay buffer and the sequence space, the far end drops it
@@ -91,7 +92,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
        writes stop before the replay read.
      - nak run (Nak at each beat of a five-beat TLP, partner checks each TLP
        is delivered once and in order), ``make model``, NAK latency assertion
-     - planned
+     - passes
    * - DR-7
      - The framing macros stored the whole sideband, so a replayed beat
        carried Ack 40 after Ack 60 had gone out, a protocol error at the far
@@ -101,7 +102,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
        DLLP slot of every beat is filled after the replay read register.
      - replay run with Acks in flight (partner checks each Ack names an
        unacknowledged or the last acknowledged number)
-     - planned
+     - passes
    * - DR-8
      - ``lnk_rst_n`` released core flops unsynchronized and left queue entries
        and tags of lost TLPs, giving false order errors and a tag leak.
@@ -115,14 +116,14 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
      - resets run (each alone in mid-traffic, at 64 ns, all together, in each
        cycle of a crossing transfer, from a random start, access in the first
        cycle after)
-     - planned
+     - passes
    * - DR-9
      - An insertion split of 170 + 45 + 150 = 365 ps becomes 383 ps with the
        5% late derate, over 380 ps.
      - serious
      - Split of 160 + 40 + 145 = 345 ps, 362 ps with the derate.
      - clock script insertion at every flop and SRAM at SS, trunk report
-     - planned
+     - 308.5 ps on routed run B
    * - DR-10
      - The west band overlapped the west replay group by 3,528 um2, four
        reference queues needed 134.4 um in a 134 um band, and stacks had no
@@ -132,7 +133,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
        more, reference queues at x 10 to 37 and y 46 to 184, host strip at the
        west edge.
      - CI floorplan check, placement trials recorded under ``runs/``
-     - planned
+     - CI floorplan check passes
    * - DR-11
      - Registered ready and valid outputs stay 1 until the first edge after a
        reset asserts, so the link controller counts a beat that the block
@@ -141,7 +142,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
      - Each ready and valid output is ANDed with its domain's reset
        synchronizer output, which falls asynchronously.
      - port assertions in the resets run
-     - planned
+     - passes
    * - DR-12
      - The NAK path uses all 8 cycles, and a replay read could meet a write
        still in flight on a single-port bank.
@@ -149,7 +150,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
      - No stage may be added, and new TLP writes stop before the replay read
        issues.
      - NAK latency assertion in the nak and inject runs
-     - planned
+     - passes
    * - DR-13
      - TLPs are unacknowledged and traffic stops. ``tx`` closes after 4
        cycles, its replay timer stops, and a lost Ack is never recovered.
@@ -159,7 +160,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
        owed.
      - gating run with the partner withholding Acks (timer expiry after
        ``REPLAY_TIMEOUT`` cycles)
-     - planned
+     - replay run passes (the timer expiry is in that run)
    * - DR-14
      - ``lnk_rst_n`` is released before ``core_rst_n``, for example at power-up.
        The core reset then sets ``LINK_HELD`` although the link never started,
@@ -168,7 +169,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
      - A link-started flag in the ``lnk_clk`` domain, cleared only by
        ``lnk_rst_n``, decides ``LINK_HELD`` during a core reset.
      - resets run in every release order, four-state reset simulation
-     - planned
+     - resets run passes; four-state simulation passes on the synthesized netlist
    * - DR-15
      - A foreign reset falling mid-cycle reaches retained core flops (registers
        and counters under ``lnk_rst_n``) asynchronously, which can corrupt
@@ -177,7 +178,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
      - Assertion is synchronized through two flops like the release.
        Asynchronous copies are used only for the port masks.
      - crossing check, resets run in each cycle of a crossing transfer
-     - planned
+     - resets run passes; crossing check not yet run whole
    * - DR-16
      - Enable flops at tap arrival (about 160 ps) are 185 ps from the leaves
        (about 345 ps), which breaks the 60 ps skew.
@@ -186,7 +187,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
        arrival, and each enable flop drives its gate directly. The enable path
        keeps about 560 ps.
      - trunk report, enable report, sign-off skew check
-     - planned
+     - skew 28.7 ps on routed run B; sign-off skew check not yet run
    * - DR-17
      - ``core_rst_n`` falls while ``lnk_tx_valid`` is 1, and the link end
        still offers a beat from a FIFO that is being cleared. The same holds
@@ -196,7 +197,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
        core end leaves reset only after the far end has, and the port opens
        when the core end's release has come back.
      - port assertions in the resets run
-     - planned
+     - passes
    * - DR-18
      - The east band gives 40 um (x 158 to 198) to three 8.36 um FIFO columns,
        which leaves west channels of 4.97 um, below the 5 um rule.
@@ -204,14 +205,14 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
      - The columns start at x 157.5, with channels of 5.14 um. The gap at the
        pinless east face of the framing macros narrows to 4.5 um.
      - CI floorplan check
-     - planned
+     - CI floorplan check passes
    * - DR-19
      - At 9 or 10 streams the third reference-queue column at x 37 to 50
        leaves a pin channel of 4.64 um.
      - minor
      - The third column takes x 37 to 51, and the center starts at x 51.
      - CI floorplan check at the chosen ``STREAMS``
-     - planned
+     - not applicable at six streams
    * - DR-20
      - The 3,760 macro inputs at 8 streams have a 50 ps hold (55 ps with the
        10% derate) plus 8 ps of uncertainty, against a scan flop clock-to-Q of
@@ -224,7 +225,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
        with hold repair, not from synthesis. Pin channels keep room for the
        buffers.
      - placement trial recorded under ``runs/``, sign-off utilization
-     - planned
+     - open: utilization 64.5% placed, sign-off not yet run
    * - DR-21
      - At nominal clocks a workload run cannot show the core-side goal of
        70 GB/s, because the link at 1.0 GHz takes at most 64 GB/s. An MRd of
@@ -233,7 +234,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
      - The line-rate run clocks ``lnk_clk`` at the core period so that the
        core side binds; both throughput runs use MWr and CplD streams.
      - workload and line_rate runs
-     - planned
+     - passes
    * - DR-22
      - Counter 9 counts the OR of two pulses, the range check in ``tx`` and the
        CRC or type check in ``rx``. If their latencies differ by one edge, an
@@ -244,7 +245,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
        ``ack_nak_valid``. A beat carries one DLLP, so they cannot meet. An RTL
        assertion checks that they never pulse in the same cycle.
      - errors run with DLLP errors in consecutive beats, assertion
-     - planned
+     - open: not tested
    * - DR-23
      - ``core_rst_n`` falls 0.9 ns after ``DL_INIT`` rises, shorter than one
        ``lnk_clk`` period, so the link-started flag may miss it and
@@ -254,7 +255,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
        ``DL_INIT`` rises, so either value is safe. The plan leaves
        ``LINK_HELD`` free when the reset falls within 2 ns of ``DL_INIT``.
      - resets run with ``core_rst_n`` in each cycle after ``LINK_ENABLE``
-     - planned
+     - open: not tested in that exact form
    * - DR-24
      - At power-up only ``core_rst_n`` is asserted. The link-started flag,
        cleared only by ``lnk_rst_n``, starts at a random value, and
@@ -262,7 +263,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
      - minor
      - All three resets must be asserted together at power-up.
      - four-state reset simulation
-     - planned
+     - four-state simulation passes on the synthesized netlist
    * - DR-25
      - ``hst_rst_n`` falls while a register write is in flight. The write
        takes effect only if its request had reached the core, and the host
@@ -272,4 +273,29 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
      - The outcome is free. A testbench accepts the old or the new register
        value, and a descriptor that left the download FIFO is applied.
      - resets run with ``hst_rst_n`` in each cycle of a register write
-     - planned
+     - open: not tested
+   * - DR-26
+     - One stream alone is granted in two cycles in a row with 127 unmatched
+       entries. The second grant uses its next header's reserve bit,
+       registered at 127, and writes a 129th entry.
+     - serious
+     - The reserve bit requires fewer than 127 entries.
+     - issue pipeline model, tags_full run, queue assertion
+     - passes
+   * - DR-27
+     - Every tag is busy except the one at the pointer, and two streams hold
+       an MRd. A takes the free tag, and B is granted next on its reserve bit
+       and takes the busy tag after it.
+     - serious
+     - For an MRd the reserve bit requires the tags at the pointer and the
+       pointer plus one to be free.
+     - issue pipeline model, tags_full run, tag assertion
+     - passes
+   * - DR-28
+     - New writes resume as soon as the replay reads its last beat. The new
+       beat then reaches the transmit FIFO's write register with or before
+       the last replayed beat, three registers behind.
+     - serious
+     - New writes stay stopped until the replay's read pipeline is empty.
+     - replay rewind model, nak and replay runs
+     - passes

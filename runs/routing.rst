@@ -13,34 +13,42 @@ extracted parasitics, worst over SS and FF in ``func`` mode.
      - A: 8 streams
      - B: 6 streams, frozen outline
      - C: 6 streams, queues in two columns of three
+     - D: 6 streams, the landed flow
    * - Die (um)
      - 216.1 x 280.5
+     - 212.8 x 276.5
      - 212.8 x 276.5
      - 212.8 x 276.5
    * - Setup slack after the ECO (ps)
      - +23.6
      - +93.4
      - -407 at global route, stopped
+     - +54.4
    * - Hold slack after the ECO (ps)
      - +9.6
      - +9.4
      - -133 at global route, stopped
+     - +9.8
    * - Global route overflow (edges over the adjusted capacity)
      - 49, all with free tracks
      - 63, all with free tracks
      - 7,343
+     - not recorded
    * - Router violations
      - 2,019
      - 2,006
      - not routed
+     - 2,068
    * - ``core_clk`` insertion, skew, tap spread (ps, SS)
      - 316.2, 45.0, 5.3
      - 308.5, 28.7, 10.5
      -
+     - 333.8, 40.8, 10.4
    * - Gated flops
      - 99.2%
      - 
      -
+     - 99.2%
 
 Run A was the first to reach a GDS. Sign-off's slack and electrical checks
 were then run on it: setup passed in every mode and corner, but in ``shift``
@@ -67,6 +75,22 @@ floorplan returned to the plan's columns. The next attempt should keep both
 columns where the plan has them and open only horizontal gaps between the
 rows, or turn the first column's pins to face the host strip.
 
-Not run on B: the whole sign-off (its slack, electrical, power, IR drop, DRC
+Run D is the flow as it landed, from a clean clone on pinned cores: the
+shift-mode scenes that had been added to the tree and routing repairs were
+taken out again, because with them the tree kept 0.7 ps of setup and global
+routing stopped on congestion at the east link strip (GRT-0116, 2,122 nets
+across 1,333 tracks beside the receive FIFO's last column). Without them the
+layout routes with +54.4 ps setup and +9.8 ps hold, the flow gate passes with
+the router violations listed, and the routed netlist is proved equal to the
+RTL in 30 s.
+
+Sign-off's logic, timing and layout groups were run on B with two cores. They
+passed size, equiv, rtl, placement, grid, parasitics, corners and power, and
+found these misses, now in ``signoff/pending``: 22 unread input bits not
+listed, 1,132 crossings without an entry, 30 ports without a buffer, and in
+``shift`` mode 167 hold misses of up to 77 ps at the download FIFO's pointer
+synchronizer and output hold misses of up to 16 ps at ``hst_up_data``.
+
+Not run on B or D: the whole sign-off (its slack, electrical, power, IR drop, DRC
 and LVS checks), the project's clock and enable reports on the final DEF, and
 the scan shift simulation of ``final.v``.

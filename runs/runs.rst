@@ -72,3 +72,12 @@ estimated wires.
      - 
      - 212.8 x 276.5 die
      - ``runs/routing.rst``
+   * - D: the landed flow, 6 streams
+     - GDS
+     - +54.4
+     - 0
+     - +9.8
+     - 
+     - 2,068
+     - 212.8 x 276.5 die
+     - ``runs/routing.rst``

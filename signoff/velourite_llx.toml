@@ -45,3 +45,44 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after placement; the RTL ties scan_out low"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dn_fifo.read_gray", "u_dn_fifo.write_gray", "u_reg_port.request_q", "u_reg_port.served_q", "u_resets.link_started_q", "u_resets.link_starting_q", "u_rx_fifo.read_gray", "u_rx_fifo.write_gray", "u_tx_fifo.read_gray", "u_tx_fifo.write_gray", "u_up_fifo.read_gray", "u_up_fifo.write_gray"]
+reason = "Gray FIFO pointers, the register handshake flags and the link start record, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["lnk_rst_n"]
+to = ["u_resets.u_lnk_own.u_stage1", "u_resets.u_lnk_own.u_stage2", "u_resets.u_lnk_in_core.stage1"]
+reason = "the link reset enters lnk_clk through its reset synchronizer and core_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hst_rst_n"]
+to = ["u_resets.u_hst_own.u_stage1", "u_resets.u_hst_own.u_stage2", "u_resets.u_hst_in_core.stage1"]
+reason = "the host reset enters hst_clk through its reset synchronizer and core_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_resets.u_core_in_hst_async.u_stage1", "u_resets.u_core_in_hst_async.u_stage2", "u_resets.u_core_in_lnk_async.u_stage1", "u_resets.u_core_in_lnk_async.u_stage2", "u_resets.u_core_own.u_stage1", "u_resets.u_core_own.u_stage2", "u_resets.u_core_in_hst.stage1", "u_resets.u_core_in_lnk.stage1"]
+reason = "the core reset enters each domain through a reset synchronizer, and lnk_clk and hst_clk also through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_resets.host_end_reset_q", "u_resets.host_fifo_core_reset_q", "u_resets.link_end_reset_q", "u_resets.link_fifo_core_reset_q"]
+reason = "each FIFO end's reset state reaches the other end through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_up_fifo.storage", "u_dn_fifo.storage", "u_reg_port.core_read_data_q", "u_reg_port.write_q", "u_reg_port.address_q", "u_reg_port.write_data_q"]
+to = ["u_up_fifo.out_data", "u_dn_fifo.out_data", "u_reg_port.host_read_data_q", "u_ctrl.access_write_q", "u_ctrl.access_word_q", "u_ctrl.access_data_q"]
+reason = "host FIFO words and register port words are held while the synchronized pointer or handshake flag that enables their capture crosses"
+
+[[crossing]]
+scheme = "other"
+from = ["u_dn_fifo.storage", "u_tx_fifo.out_data"]
+to = ["scan_out"]
+reason = "scan_out is driven by the last flop of a chain and carries data only in shift mode; in func mode the port is false-pathed"
