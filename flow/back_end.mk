@@ -14,7 +14,7 @@ cts: $(BUILD_DIR)/cts.odb
 global_route: $(BUILD_DIR)/global_route.odb
 detail_route: $(BUILD_DIR)/detail_route.odb
 eco: $(BUILD_DIR)/eco.odb
-final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final/velourite_llx.def $(BUILD_DIR)/final/velourite_llx.gds
+final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final/velourite_llx.def $(BUILD_DIR)/final/velourite_llx.gds $(BUILD_DIR)/final/velourite_llx.v
 views: $(BUILD_DIR)/velourite_llx.lef $(foreach corner,$(BACK_END_CORNERS),$(BUILD_DIR)/velourite_llx_$(corner).lib)
 clock_reports: $(foreach corner,$(BACK_END_CORNERS),$(foreach mode,$(BACK_END_MODES),$(BUILD_DIR)/reports/enable_$(mode)_$(corner).rpt))
 

@@ -284,6 +284,47 @@ foreach name $padded {
 set_dont_touch [get_cells -quiet u_pad_*]
 set_dont_touch [get_cells u_trunk_free]
 
+# Balance the link and host trees to the core trees in shift mode
+# In shift mode scan_clk reaches every tree through the three clock muxes.
+# The host and link trees are shallower than the trunk and its regional trees,
+# so their flops would clock about 85 ps early, which breaks hold on the
+# functional paths between domains and the port window. Pads on the scan_clk
+# input of their muxes delay them in shift mode only. A probe clock on
+# scan_clk gives the arrival at each mux's scan input; the arrival below each
+# mux is the same in both modes.
+create_clock -name shift_probe -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks shift_probe]
+estimate_parasitics -placement
+proc mux_pin_arrival {mux pin} {
+  get_property [get_pins u_${mux}_clock_mux.u_mux/$pin] arrival_max_rise
+}
+proc shift_tree_mean {mux} {
+  set root [driven_net [get_cells u_${mux}_clock_mux.u_mux]]
+  if {$mux eq "core"} {
+    set below [expr {$::target - [mux_pin_arrival core Y]}]
+  } else {
+    set below [expr {[tree_mean $root] - [mux_pin_arrival $mux Y]}]
+  }
+  expr {[mux_pin_arrival $mux B1] + $below}
+}
+set shift_target [shift_tree_mean core]
+puts [format "cts: shift-mode core trees %.1f ps" $shift_target]
+foreach mux {lnk hst} {
+  set mux_cell [get_cells u_${mux}_clock_mux.u_mux]
+  for {set pad 0} {$pad < 10} {incr pad} {
+    if {$shift_target - [shift_tree_mean $mux] < 13.0} {
+      break
+    }
+    set buffer [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins u_${mux}_clock_mux.u_mux/B1] \
+      -location [cell_location $mux_cell] -buffer_name u_shift_pad_${mux}_$pad -net_name shift_pad_${mux}_$pad]
+    name_buffer $buffer u_shift_pad_${mux}_$pad
+    estimate_parasitics -placement
+  }
+  puts [format "cts: shift-mode %s tree %.1f ps after %d pads" $mux [shift_tree_mean $mux] $pad]
+}
+set_dont_touch [get_cells -quiet u_shift_pad_*]
+delete_clock [get_clocks shift_probe]
+
 detailed_placement
 estimate_parasitics -placement
 file mkdir $build_dir/reports

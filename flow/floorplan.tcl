@@ -58,8 +58,10 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set core_sites [expr {int(ceil(($target_width - 2 * $core_margin) / $site_width))}]
-set core_rows [expr {int(ceil(($target_height - 2 * $core_margin) / $row_height))}]
+# A millionth of a site or row keeps an outline that is already whole, such as
+# the frozen one, from gaining a row to rounding.
+set core_sites [expr {int(ceil(($target_width - 2 * $core_margin) / $site_width - 1e-6))}]
+set core_rows [expr {int(ceil(($target_height - 2 * $core_margin) / $row_height - 1e-6))}]
 set die_width [expr {$core_sites * $site_width + 2 * $core_margin}]
 set die_height [expr {$core_rows * $row_height + 2 * $core_margin}]
 puts [format "floorplan: die %.3f x %.3f um, %d rows of %d sites" $die_width $die_height $core_rows $core_sites]
@@ -109,10 +111,20 @@ foreach x {19.5 54.08 88.66 123.24} {
 }
 
 # Stack the reference queues in west columns, pins east
+# A mirrored register file's M4 pins end 24 nm short of its M4 supply
+# stripes. Where an M5 track (12 nm plus multiples of 48 nm) crosses a pin,
+# the router drops a via onto it whose enclosure comes too near the stripes.
+# Each column's x is moved so that the nearest track falls in the 24 nm gap
+# between stripe and pin, and every pin is reached by M4 from outside. At x
+# 10.0 the track crossed the pins and left about 1,800 spacing violations.
+proc on_pin_phase {x} {
+  set phase 0.040
+  expr {round(($x - $phase) / 0.048) * 0.048 + $phase}
+}
 set queue_slots {}
 foreach x {10.0 23.5 37.0} {
   foreach y {46.0 80.7 115.4 150.1} {
-    lappend queue_slots [list $x $y MY]
+    lappend queue_slots [list [on_pin_phase $x] $y MY]
   }
 }
 
@@ -208,10 +220,17 @@ set top [expr {$die_height}]
 set corridor_x [expr {$core_clock_x + $east / 2.0}]
 
 # Place the clock roots on the north edge
-place_pin -pin_name core_clk -layer M7 -location [list $corridor_x $top] -pin_size {0.064 0.4}
-place_pin -pin_name scan_clk -layer M7 -location [list [expr {$corridor_x - 4.0}] $top] -pin_size {0.064 0.4}
-place_pin -pin_name lnk_clk -layer M7 -location [list [expr {$die_width - 8.0}] $top] -pin_size {0.064 0.4}
-place_pin -pin_name hst_clk -layer M7 -location [list 8.0 $top] -pin_size {0.064 0.4}
+# Each pin has M7's least width on an M7 track (16 nm plus multiples of 64
+# nm), inside the die: the width table allows no 64 nm wire, and M7 may only
+# be drawn on its tracks.
+proc on_m7_track {x} {
+  expr {round(($x - 0.016) / 0.064) * 0.064 + 0.016}
+}
+set pin_y [expr {$top - 0.2}]
+place_pin -pin_name core_clk -layer M7 -location [list [on_m7_track $corridor_x] $pin_y] -pin_size {0.032 0.4}
+place_pin -pin_name scan_clk -layer M7 -location [list [on_m7_track [expr {$corridor_x - 4.0}]] $pin_y] -pin_size {0.032 0.4}
+place_pin -pin_name lnk_clk -layer M7 -location [list [on_m7_track [expr {$die_width - 8.0}]] $pin_y] -pin_size {0.032 0.4}
+place_pin -pin_name hst_clk -layer M7 -location [list [on_m7_track 8.0] $pin_y] -pin_size {0.032 0.4}
 
 # Keep resets beside their clocks and scan controls at the centre
 set_io_pin_constraint -pin_names core_rst_n -region top:[expr {$corridor_x + 3}]-[expr {$corridor_x + 8}]

@@ -46,6 +46,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after placement; the RTL ties scan_out low"
 
+# inputs that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["hst_dn_data[30]", "hst_dn_data[31]", "hst_dn_data[64]", "hst_dn_data[65]"]
+reason = "descriptor bits 31:30 are unlisted and bits 65:64 are addr_base bits 1:0, which the descriptor format ignores (Velourite-LLX interface, Streams)"
+
+[[allow]]
+what = "unread_input"
+names = ["hst_reg_addr[0]", "hst_reg_addr[1]"]
+reason = "register addresses are byte addresses whose bits 1:0 are ignored (Velourite-LLX interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["hst_reg_wdata[16]", "hst_reg_wdata[17]", "hst_reg_wdata[18]", "hst_reg_wdata[19]", "hst_reg_wdata[20]", "hst_reg_wdata[21]", "hst_reg_wdata[22]", "hst_reg_wdata[23]", "hst_reg_wdata[24]", "hst_reg_wdata[25]", "hst_reg_wdata[26]", "hst_reg_wdata[27]", "hst_reg_wdata[28]", "hst_reg_wdata[29]", "hst_reg_wdata[30]", "hst_reg_wdata[31]"]
+reason = "no register has a writable bit above bit 15, and writes to unlisted bits are ignored (Velourite-LLX interface, Registers)"
+
 # crossings
 [[crossing]]
 scheme = "synchroniser"
