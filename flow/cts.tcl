@@ -126,11 +126,15 @@ foreach name $trunk_buffers {
   [sta::sta_to_db_net [driven_net [get_cells $name]]] rename [string range $name 2 end]
 }
 
-# Give the trunk a double spacing rule
-# The kit's width table allows 0.032 um and then 0.16 um on M6 and M7, so a
-# double width wire breaks it. The trunk keeps the least width and takes
-# twice the spacing.
-create_ndr -name trunk_rule -spacing *2
+# Give the trunk a wide, double-spaced rule
+# The kit's width table on M6 and M7 allows 0.032 um and then 0.16 um, so no
+# wire of exactly double width exists there. The trunk takes 0.16 um, the
+# least width at or above double, with twice the 0.072 um spacing that a
+# wire that wide needs. Below M6, where the trunk only reaches its pins, it
+# keeps the least width at twice the spacing. Against double spacing alone,
+# this took the routed tap spread from 9.9 to 6.0 ps and the insertion from
+# 310.9 to 304.2 ps, with no router violation.
+create_ndr -name trunk_rule -spacing {M2:M3 0.036 M4:M5 0.048 M6:M7 0.144} -width {M6:M7 0.16}
 set trunk_nets [lmap name [lrange $trunk_buffers 0 end-1] {driven_net [get_cells $name]}]
 foreach net $trunk_nets {
   assign_ndr -ndr trunk_rule -net [get_full_name $net]
