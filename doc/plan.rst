@@ -205,9 +205,13 @@ Even at one pin on every second track, one half of the east edge offers 895
 slots on M4 and 671 on M6 for its 578 pins. The link strip (1,830 um2) holds
 the 1,156 port registers, about 421 um2 of scan flops, plus their hold buffers.
 
-Signal routing uses M2 to M7. Power uses M1 and M2 rails, M5 and M6 straps,
-M7, and M8 and M9 straps that carry the supply pins. The trunk is pre-routed
-on M6 and M7 with double width and double spacing.
+Signal routing uses M2 to M7. Power uses M1 and M2 rails, M5, M6 and M7
+straps, and M8 and M9 straps that carry the supply pins (see Power). The
+trunk is routed first, on M6 and M7, under a rule of double spacing and a
+width of 0.16 um: the kit's width table on M6 and M7 allows 0.032 um and then
+0.16 um, so no wire of exactly double width exists, and 0.16 um is the least
+width above it. The spacing is twice the 0.072 um that a wire that wide
+needs.
 
 Clocking
 --------
@@ -697,7 +701,14 @@ Power
 -----
 
 The supply pins are the M8 and M9 straps. Static IR drop must stay within 3%
-of each rail. The SRAM power used for the drop analysis is:
+of each rail. The grid has 18 nm rails on M1 and M2; straps of 0.312 um every
+10.8 um on M5, 0.288 um every 5.4 um on M6, 0.544 um every 10.8 um on M7, and
+2.0 um (M8 and M9's widest) every 10.8 um on M8 and M9; and 0.12 um M5 straps
+every 2.4 um over each macro, which pick up its M4 supply bars. A first grid
+with half as many M6 and M7 straps and 1.6 um M8 and M9 straps every 32 um
+dropped 9.6% on VDD and 11.2% on VSS at sign-off, most of it in the M6 straps
+and the M5 to M6 and M6 to M7 vias beside the link FIFOs (First routed layouts,
+run G). The SRAM power used for the drop analysis is:
 
 .. list-table::
    :header-rows: 1

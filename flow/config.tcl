@@ -39,10 +39,15 @@ set core_clock_x 104.0
 
 # Power grid
 set rail_width 0.018
+set strap_width_m5 0.312
 set strap_pitch_m5 10.8
-set strap_pitch_m6 10.8
-set strap_pitch_m7 21.6
-set strap_pitch_top 32.0
+set strap_width_m6 0.288
+set strap_pitch_m6 5.4
+set strap_width_m7 0.544
+set strap_pitch_m7 10.8
+set strap_width_top 2.0
+set strap_pitch_top 10.8
+set macro_strap_width 0.12
 
 # Routing layers
 set signal_layers M2-M7
