@@ -46,9 +46,50 @@ proc is_path_cell {master} {
   return [expr {$inputs == 1 && $outputs == 1 && [llength [$master getMTerms]] <= 4}]
 }
 
+# Tell whether a net is the scan_mode port, directly or through buffers
+proc from_scan_mode {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_mode"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Tell whether an AND2 passes a chain when scan_mode is 1
+# The flow gates each chain's last output with scan_mode, so that scan_out
+# is 0 in functional mode; in shift mode the gate passes the chain.
+proc scan_mode_gate_output {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^AND2x} [[$inst getMaster] getName]]} {
+    return ""
+  }
+  set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+  set other_net [[$inst findITerm $other] getNet]
+  if {$other_net eq "NULL" || ![from_scan_mode $other_net]} {
+    return ""
+  }
+  return [[$inst findITerm Y] getNet]
+}
+
 # Find the scan inputs and scan_out ports reached from a net
-# Follows buffers and inverters only, and returns a list of
-# {kind object parity}, kind being flop or port.
+# Follows buffers, inverters and the scan_mode gates only, and returns a list
+# of {kind object parity}, kind being flop or port.
 proc scan_targets {start_net} {
   set found {}
   set pending [list [list $start_net 0]]
@@ -71,8 +112,11 @@ proc scan_targets {start_net} {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
+      set gated [scan_mode_gate_output $iterm]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst $parity]
+      } elseif {$gated ne "" && $gated ne "NULL"} {
+        lappend pending [list $gated $parity]
       } elseif {[is_path_cell $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

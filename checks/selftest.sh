@@ -41,6 +41,7 @@ expect_failure cells_slvt "SLVT share.*FAIL" cells-report LAYOUT_DEF=$cases/slvt
 expect_failure cells_missing_layout "cannot read" cells-report LAYOUT_DEF=$cases/no_such_layout.def
 expect_failure scan_broken_chain "chain 5 broken" scan-shift SCAN_NETLIST=$cases/broken_chain.v
 expect_failure scan_enable_tied "chain 3 gives" scan-shift SCAN_NETLIST=$cases/scan_enable_tied.v
+expect_failure scan_gate_wrong_enable "chain 7 broken" scan-shift SCAN_NETLIST=$cases/scan_gate_wrong_enable.v
 expect_failure xcheck_unknown "FAIL: xcheck" xcheck XCHECK_NETLIST=$cases/unknown_output.v
 
 echo "$passed passed, $failed failed"

@@ -191,6 +191,8 @@ proc output_net {inst} {
 }
 
 # Stitch each chain from scan_in to scan_out
+set scan_out_gate AND2x2_ASAP7_75t_L
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
 set index 0
 set lengths {}
 foreach chain $chains {
@@ -203,7 +205,20 @@ foreach chain $chains {
     set previous [output_net $inst]
   }
 
-  # Hand the last output to the scan_out driver in place of its tie
+  # Gate the last output with scan_mode
+  # scan_out would otherwise show the last flop of its chain in functional
+  # mode too, and a flop without reset leaves the port unknown after reset.
+  # The gate holds it at 0 unless scan_mode is 1.
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "u_scan_out_gate_$index"]
+  lassign [[lindex $order end] getLocation] gate_x gate_y
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_mode_net
+  set previous [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm Y] connect $previous
+
+  # Hand the gated output to the scan_out driver in place of its tie
   set out_net [port_net "scan_out\[$index\]"]
   set out_driver ""
   foreach iterm [$out_net getITerms] {
@@ -231,3 +246,6 @@ foreach chain $chains {
   incr index
 }
 puts "scan stitch: $index chains, lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+
+# Join the scan_out gates to the supplies
+global_connect
