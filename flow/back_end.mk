@@ -8,12 +8,13 @@ BACK_END_MODES := func shift
 
 include tools/back_end_tools.mk
 
-.PHONY: cts global_route detail_route eco final views clock_reports back_end_clean
+.PHONY: cts global_route detail_route eco eco_shift final views clock_reports back_end_clean
 
 cts: $(BUILD_DIR)/cts.odb
 global_route: $(BUILD_DIR)/global_route.odb
 detail_route: $(BUILD_DIR)/detail_route.odb
 eco: $(BUILD_DIR)/eco.odb
+eco_shift: $(BUILD_DIR)/eco_shift.odb
 final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final/velourite_llx.def $(BUILD_DIR)/final/velourite_llx.gds $(BUILD_DIR)/final/velourite_llx.v
 views: $(BUILD_DIR)/velourite_llx.lef $(foreach corner,$(BACK_END_CORNERS),$(BUILD_DIR)/velourite_llx_$(corner).lib)
 clock_reports: $(foreach corner,$(BACK_END_CORNERS),$(foreach mode,$(BACK_END_MODES),$(BUILD_DIR)/reports/enable_$(mode)_$(corner).rpt))
@@ -33,12 +34,16 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.t
 	$(call run_back_end,flow/detail_route.tcl,$(BACK_END_LOGS)/detail_route.log)
 	@grep -E "^(detail route|clocks):|^(tns|wns|worst slack)" $(BACK_END_LOGS)/detail_route.log
 
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/detail_route.odb flow/eco.tcl $(BACK_END_SETTINGS)
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/detail_route.odb flow/eco.tcl constraints/func.sdc $(BACK_END_SETTINGS)
 	$(call run_back_end,flow/eco.tcl,$(BACK_END_LOGS)/eco.log)
 	@grep -E "^(eco|clocks):" $(BACK_END_LOGS)/eco.log
 
+$(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/eco.odb flow/eco_shift.tcl constraints/shift.sdc $(BACK_END_SETTINGS)
+	$(call run_back_end,flow/eco_shift.tcl,$(BACK_END_LOGS)/eco_shift.log)
+	@grep -E "^(eco shift|clocks):" $(BACK_END_LOGS)/eco_shift.log
+
 # Fill, checks, database, DEF, netlist, SPEF and GDS
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb flow/finish.tcl flow/merge_gds.py $(BACK_END_SETTINGS)
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco_shift.odb flow/finish.tcl flow/merge_gds.py $(BACK_END_SETTINGS)
 	$(call run_back_end,flow/finish.tcl,$(BACK_END_LOGS)/finish.log)
 	@grep -E "^(finish|merge|clocks):|^(tns|wns|worst slack)" $(BACK_END_LOGS)/finish.log
 
@@ -60,6 +65,6 @@ $(BUILD_DIR)/reports/enable_%.rpt: $(BUILD_DIR)/final.gds flow/clock_report.tcl 
 	@grep -E "^(clock report|clocks):" $(BACK_END_LOGS)/clock_report_$*.log
 
 back_end_clean:
-	rm -f $(foreach stage,cts global_route detail_route eco final,$(BUILD_DIR)/$(stage).odb $(BUILD_DIR)/$(stage).def)
+	rm -f $(foreach stage,cts global_route detail_route eco eco_shift final,$(BUILD_DIR)/$(stage).odb $(BUILD_DIR)/$(stage).def)
 	rm -f $(BUILD_DIR)/*.spef $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds $(BUILD_DIR)/velourite_llx*.lib $(BUILD_DIR)/velourite_llx.lef
 	rm -rf $(BUILD_DIR)/final

@@ -293,7 +293,9 @@ set_dont_touch [get_cells u_trunk_free]
 # The host and link trees are shallower than the trunk and its regional trees,
 # so their flops would clock about 85 ps early, which breaks hold on the
 # functional paths between domains and the port window. Pads on the scan_clk
-# input of their muxes delay them in shift mode only. A probe clock on
+# input of their muxes delay them in shift mode only. The means match; what
+# one leaf misses against another is left to the hold repair of the ECO,
+# which times both modes. A probe clock on
 # scan_clk gives the arrival at each mux's scan input; the arrival below each
 # mux is the same in both modes.
 create_clock -name shift_probe -period 10000 [get_ports scan_clk]
@@ -313,15 +315,34 @@ proc shift_tree_mean {mux} {
 }
 set shift_target [shift_tree_mean core]
 puts [format "cts: shift-mode core trees %.1f ps" $shift_target]
+# Paths run both ways between the domains, so the trees are matched as
+# closely as the pads allow: pads go in until the tree is as late as the
+# core trees, and the last one then takes the size that comes nearest.
 foreach mux {lnk hst} {
   set mux_cell [get_cells u_${mux}_clock_mux.u_mux]
   for {set pad 0} {$pad < 10} {incr pad} {
-    if {$shift_target - [shift_tree_mean $mux] < 13.0} {
+    if {$shift_target - [shift_tree_mean $mux] < 0.0} {
       break
     }
     set buffer [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins u_${mux}_clock_mux.u_mux/B1] \
       -location [cell_location $mux_cell] -buffer_name u_shift_pad_${mux}_$pad -net_name shift_pad_${mux}_$pad]
     name_buffer $buffer u_shift_pad_${mux}_$pad
+    estimate_parasitics -placement
+  }
+  if {$pad > 0} {
+    set last [sta::sta_to_db_inst [get_cells u_shift_pad_${mux}_[expr {$pad - 1}]]]
+    set best [[$last getMaster] getName]
+    set best_error 1e9
+    foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} {
+      $last swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set error [expr {abs([shift_tree_mean $mux] - $shift_target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $size
+      }
+    }
+    $last swapMaster [[ord::get_db] findMaster $best]
     estimate_parasitics -placement
   }
   puts [format "cts: shift-mode %s tree %.1f ps after %d pads" $mux [shift_tree_mean $mux] $pad]

@@ -1,7 +1,7 @@
 # Velourite-LLX fill, final checks and hand-off files
 
 source flow/open_corners.tcl
-load_stage eco
+load_stage eco_shift
 read_constraints_after_tree
 set report_dir $build_dir/reports
 file mkdir $report_dir
