@@ -44,15 +44,19 @@ for gds in gds_list:
     print(f"merge: {gds}, {len(drawn)} cells drawn so far")
 
 # Stop on a cell with no layout, unless it may stay empty
+# A cell that may stay empty loses the pins and obstructions that the LEF
+# reader drew for it: they are an abstract, not a layout, and the fake
+# macros' pins end 24 nm from their supply bars, which the kit's deck would
+# judge as drawn metal.
 missing = []
 for cell in layout.each_cell():
     if cell.cell_index() == top.cell_index() or cell.name in drawn:
         continue
-    if cell.is_empty() or cell.is_ghost_cell():
-        if empty_pattern.fullmatch(cell.name):
-            print(f"merge: {cell.name} stays empty")
-        else:
-            missing.append(cell.name)
+    if empty_pattern.fullmatch(cell.name):
+        cell.clear()
+        print(f"merge: {cell.name} stays empty")
+    elif cell.is_empty() or cell.is_ghost_cell():
+        missing.append(cell.name)
 if missing:
     print(f"merge: no layout for {', '.join(sorted(missing))}")
     sys.exit(1)
