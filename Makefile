@@ -39,6 +39,8 @@ ci:
 	$(MAKE) final
 	$(MAKE) equivalence
 	python3 scripts/flow_gate.py $(BUILD_DIR)/logs/finish.log signoff/pending
+	$(MAKE) flow-gate-selftest checks-selftest
+	$(MAKE) checks
 
 # Show the flow gate failing on bad logs
 flow-gate-selftest:
