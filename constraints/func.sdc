@@ -161,5 +161,5 @@ set_output_delay {*}$core_edge 0 $north_outputs
 set_max_delay $crossing_limit -ignore_clock_latency -from $scan_inputs
 # Drop the hold check of the static scan inputs
 set_false_path -hold -from $scan_inputs
-# Drop the chain ends, which shift mode times
-set_false_path -to $north_outputs
+# scan_out needs no exception: each is gated by scan_mode, which holds it at
+# 0 in this mode.

@@ -96,9 +96,3 @@ scheme = "qualified"
 from = ["u_up_fifo.storage", "u_dn_fifo.storage", "u_reg_port.core_read_data_q", "u_reg_port.write_q", "u_reg_port.address_q", "u_reg_port.write_data_q"]
 to = ["u_up_fifo.out_data", "u_dn_fifo.out_data", "u_reg_port.host_read_data_q", "u_ctrl.access_write_q", "u_ctrl.access_word_q", "u_ctrl.access_data_q"]
 reason = "host FIFO words and register port words are held while the synchronized pointer or handshake flag that enables their capture crosses"
-
-[[crossing]]
-scheme = "other"
-from = ["u_dn_fifo.storage", "u_tx_fifo.out_data"]
-to = ["scan_out"]
-reason = "scan_out is driven by the last flop of a chain and carries data only in shift mode; in func mode the port is false-pathed"
