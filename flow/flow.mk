@@ -8,7 +8,7 @@ FLOW_LOGS := $(BUILD_DIR)/logs
 
 include tools/tools.mk
 
-.PHONY: synth floorplan power scan global_place place images early check_floorplan flow_clean
+.PHONY: synth floorplan power scan global_place place images routed_images early check_floorplan flow_clean
 
 synth: $(BUILD_DIR)/synth/velourite_llx.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -52,6 +52,13 @@ images: $(RUNS_DIR)/velourite_llx_placed.png $(RUNS_DIR)/velourite_llx_congestio
 $(RUNS_DIR)/velourite_llx_placed.png $(RUNS_DIR)/velourite_llx_congestion.png: $(BUILD_DIR)/placed.odb flow/images.tcl
 	BUILD_DIR=$(BUILD_DIR) RUNS_DIR=$(RUNS_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(TOOL_THREADS) -log $(FLOW_LOGS)/images.log flow/images.tcl > /dev/null 2>&1
 	@grep -E "^images:" $(FLOW_LOGS)/images.log
+
+# Pictures of the routed layout
+routed_images: $(RUNS_DIR)/velourite_llx_routed.png
+
+$(RUNS_DIR)/velourite_llx_routed.png $(RUNS_DIR)/velourite_llx_clock.png: $(BUILD_DIR)/final.gds flow/images_routed.tcl
+	BUILD_DIR=$(BUILD_DIR) RUNS_DIR=$(RUNS_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(TOOL_THREADS) -log $(FLOW_LOGS)/images_routed.log flow/images_routed.tcl > /dev/null 2>&1
+	@grep -E "^images:" $(FLOW_LOGS)/images_routed.log
 
 # Early sign-off of constraints and taps on the placed layout
 early: $(BUILD_DIR)/placed.odb
