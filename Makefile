@@ -35,7 +35,7 @@ ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function
 	$(MAKE) place
 	signoff run $(CONFIG) --early $(BUILD_DIR)/placed.def --out $(CI_DIR)/early
-	$(MAKE) check_floorplan
+	$(MAKE) check_floorplan check_floorplan_selftest
 	$(MAKE) final
 	$(MAKE) equivalence
 	python3 scripts/flow_gate.py $(BUILD_DIR)/logs/finish.log signoff/pending

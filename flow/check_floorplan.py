@@ -280,6 +280,19 @@ def main():
         for instance, pin in terms:
             net_of[(instance, pin)] = net
 
+    def from_scan_mode(net):
+        # the net is the scan_mode port, directly or through buffers
+        for _ in range(32):
+            if net not in driver:
+                return False
+            instance, _pin = driver[net]
+            if instance == "PIN":
+                return _pin == "scan_mode"
+            if not components[instance][0].startswith(("BUF", "HB")):
+                return False
+            net = net_of.get((instance, "A"))
+        return False
+
     def next_on_chain(net):
         pending = [net]
         seen = set()
@@ -296,6 +309,11 @@ def main():
                     return (instance, pin)
                 if master.startswith("BUF") and pin == "A":
                     pending.append(net_of.get((instance, "Y")))
+                # the gate that holds scan_out at 0 unless scan_mode is 1
+                if master.startswith("AND2") and pin in ("A", "B"):
+                    other = net_of.get((instance, "B" if pin == "A" else "A"))
+                    if other is not None and from_scan_mode(other):
+                        pending.append(net_of.get((instance, "Y")))
         return None
 
     def clock_domain(instance):

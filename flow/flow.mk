@@ -8,7 +8,7 @@ FLOW_LOGS := $(BUILD_DIR)/logs
 
 include tools/tools.mk
 
-.PHONY: synth floorplan power scan global_place place images routed_images early check_floorplan flow_clean
+.PHONY: synth floorplan power scan global_place place images routed_images early check_floorplan check_floorplan_selftest flow_clean
 
 synth: $(BUILD_DIR)/synth/velourite_llx.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -67,6 +67,14 @@ early: $(BUILD_DIR)/placed.odb
 # Floorplan and scan targets
 check_floorplan: $(BUILD_DIR)/placed.odb
 	python3 flow/check_floorplan.py $(BUILD_DIR)/placed.def
+
+# Show the floorplan check failing on a bad input: chain 3's scan_out gate
+# loses its scan_mode input
+check_floorplan_selftest: $(BUILD_DIR)/placed.odb
+	sed 's/( u_scan_out_gate_3 B )//' $(BUILD_DIR)/placed.def > $(BUILD_DIR)/placed_bad_gate.def
+	! python3 flow/check_floorplan.py $(BUILD_DIR)/placed_bad_gate.def > $(BUILD_DIR)/check_floorplan_selftest.log
+	grep -q "FAIL chain 3 runs from scan_in to scan_out" $(BUILD_DIR)/check_floorplan_selftest.log
+	@echo "check_floorplan self-test: failed as expected on chain 3"
 
 flow_clean:
 	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(FLOW_LOGS)
