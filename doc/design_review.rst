@@ -225,7 +225,8 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
        with hold repair, not from synthesis. Pin channels keep room for the
        buffers.
      - placement trial recorded under ``runs/``, sign-off utilization
-     - open: utilization 64.5% placed, sign-off not yet run
+     - passes: 66.25% on routed run H, hold and repair buffers included,
+       with no router violation (cells report)
    * - DR-21
      - At nominal clocks a workload run cannot show the core-side goal of
        70 GB/s, because the link at 1.0 GHz takes at most 64 GB/s. An MRd of
@@ -263,7 +264,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
      - minor
      - All three resets must be asserted together at power-up.
      - four-state reset simulation
-     - four-state simulation passes on the synthesized netlist
+     - four-state simulation passes on the routed netlist of run H
    * - DR-25
      - ``hst_rst_n`` falls while a register write is in flight. The write
        takes effect only if its request had reached the core, and the host

@@ -94,3 +94,92 @@ synchronizer and output hold misses of up to 16 ps at ``hst_up_data``.
 Not run on B or D: the whole sign-off (its slack, electrical, power, IR drop, DRC
 and LVS checks), the project's clock and enable reports on the final DEF, and
 the scan shift simulation of ``final.v``.
+
+Runs E to H
+-----------
+
+These runs were made in one working tree on pinned cores (eight threads),
+each from the floorplan, with the changes named below; E and F are the same
+flow and gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E: queues on the track phase
+     - G: wide trunk rule
+     - H: new grid, shift-mode repair
+   * - Router violations after detailed routing
+     - 0
+     - 0
+     - 0
+   * - Setup and hold after the last repair (ps, SS and FF, ``func``)
+     - +45.0, +9.1
+     - +47.5, +9.4
+     - +51.2, +8.9
+   * - Hold in ``shift`` mode, the flow's own timing (ps)
+     - not timed
+     - not timed
+     - -9.4 before its repair, +8.9 after
+   * - ``core_clk`` insertion, skew, tap spread (ps, SS, routed)
+     - 310.9, 25.1, 9.9
+     - 304.2, 28.0, 6.0
+     - 298.4, 28.9, 12.2
+   * - Global route overflow (edges over the adjusted capacity)
+     - 66, all with free tracks
+     - 41, all with free tracks
+     - 143, all with free tracks
+
+Run E removed the router violations. The first reference-queue column stood
+at x 10.0, where an M5 track crossed each pin 12 nm inside its edge, so the
+router dropped a via onto the pin whose M4 enclosure came within 13 nm of the
+macro's supply bar, 24 nm away: 1,809 spacing, end-of-line and corner
+markers on M4. A trial on the routed database of run D moved the column by
+12 nm (track at the pin's inner edge: 411 markers) and by 24 nm (track in the
+gap between bar and pin, so every pin is reached by M4 from outside: none
+left but 13 at the clock ports). Both columns now stand on that phase, and
+the clock ports take M7's least width on an M7 track, which cleared the last
+13. The same run added pads on the ``scan_clk`` inputs of the link and host
+clock muxes, which bring those trees to the core trees' mean arrival in
+shift mode only, and listed the 22 input bits that the specification
+ignores.
+
+Run G took the trunk from double spacing alone to a rule of 0.16 um width
+(the least the kit's width table allows above double) and double the
+wide-wire spacing: the tap spread fell from 9.9 to 6.0 ps.
+
+The whole sign-off was run on G (Sign-off excerpts, run G). It passed lock,
+size, structure, design, bench, placement, coverage, crossings, grid, equiv,
+LVS, gatesim, rtl, parasitics, corners, macros, mutants and power; routing
+(no violation) and electrical met their bars and failed only on their pending
+rows, which were no longer needed. It failed:
+
+- slack: shift-mode hold at SS, TT and FF, worst -16.1 ps at FF on 10 of
+  43,650 endpoints, from ``core_clk`` flops to link-domain synchronizers;
+- DRC: 272 M4.S.2 and 86 M4.W.5 markers, all on the pins and supply bars of
+  the fake macros, which the GDS merge had drawn from their LEF;
+- IR drop: 9.6% on VDD and 11.2% on VSS, against 3%, worst beside the
+  receive FIFO's macros.
+
+Its timing audit (the clocks, SDC, constrained and exceptions checks) had
+run for an hour without a verdict when the run was stopped for run H.
+
+Run H answers the three: a denser upper grid (the plan document, Power),
+the fake macros left empty in the GDS, and a shift-mode hold repair on the
+routed database in a session with the shift constraints alone, which
+took shift hold from -9.4 to +8.9 ps with no router violation. The tree
+stage now gives the last pad of each shift-mode chain the size that comes
+nearest, which left the link and host trees 1.3 and 0.2 ps from the core
+trees. Each chain's last output is gated with ``scan_mode``, so that no
+output is unknown after reset in the four-state run. The drop was estimated
+before the run on G's placement with sign-off's instance powers: 10.4% for
+the first grid and 1.7% on VDD and 1.6% on VSS for this one.
+
+The whole sign-off on H (Sign-off excerpts, run H) passed 26 checks,
+among them slack in both modes at SS, TT and FF (45 of 45 items), DRC, LVS,
+IR drop (1.63% on VDD, 1.61% on VSS), routing, electrical, clocks,
+constrained and SDC. It failed crossings and exceptions on the ``scan_out``
+entry and the false path to ``scan_out``, which the ``scan_mode`` gates had
+left matching nothing, and record, for want of a first recorded row. The
+entry and the false path were removed, and the final run of the sign-off
+records its figures.

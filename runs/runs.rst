@@ -26,7 +26,7 @@ estimated wires.
      - 
      - 
      - 34,272 to 35,902
-     - ``runs/sizing.rst``
+     - Stream count from trial synthesis
    * - First placement, 8 streams
      - detailed placement
      - +74
@@ -35,7 +35,7 @@ estimated wires.
      - 0 (global route trial)
      - 
      - 35,902 synthesized
-     - ``runs/first_placement.rst``
+     - First full-size placements
    * - First placement, 6 streams
      - detailed placement
      - +45
@@ -44,7 +44,7 @@ estimated wires.
      - 
      - 
      - 34,837 synthesized
-     - ``runs/first_placement.rst``
+     - First full-size placements
    * - A: routed, 8 streams
      - GDS
      - +23.6
@@ -53,7 +53,7 @@ estimated wires.
      - 49 edges, free tracks
      - 2,019
      - 216.1 x 280.5 die
-     - ``runs/routing.rst``
+     - First routed layouts
    * - B: routed, 6 streams, frozen outline
      - GDS
      - +93.4
@@ -62,7 +62,7 @@ estimated wires.
      - 63 edges, free tracks
      - 2,006
      - 212.8 x 276.5 die
-     - ``runs/routing.rst``
+     - First routed layouts
    * - C: queues in two columns of three
      - global route
      - -407
@@ -71,7 +71,7 @@ estimated wires.
      - 7,343 edges
      - 
      - 212.8 x 276.5 die
-     - ``runs/routing.rst``
+     - First routed layouts
    * - D: the landed flow, 6 streams
      - GDS
      - +54.4
@@ -80,4 +80,31 @@ estimated wires.
      - 
      - 2,068
      - 212.8 x 276.5 die
-     - ``runs/routing.rst``
+     - First routed layouts
+   * - E: queues on the track phase, shift-mode pads
+     - GDS
+     - +45.0
+     - 0
+     - +9.1
+     - 66 edges, free tracks
+     - 0
+     - 212.8 x 276.5 die
+     - First routed layouts
+   * - G: trunk at 0.16 um; whole sign-off
+     - GDS
+     - +47.5
+     - 0
+     - +9.4
+     - 41 edges, free tracks
+     - 0
+     - 212.8 x 276.5 die
+     - First routed layouts; Sign-off excerpts
+   * - H: denser grid, shift-mode hold repair, gated scan_out; whole sign-off
+     - GDS
+     - +51.2
+     - 0
+     - +8.9 (``shift`` +8.9)
+     - 143 edges, free tracks
+     - 0
+     - 212.8 x 276.5 die
+     - First routed layouts; Sign-off excerpts

@@ -1,0 +1,141 @@
+Sign-off excerpts
+=================
+
+Short excerpts of the sign-off command's output, each under the run that it
+judged. The whole reports stay in the build folder of that run.
+
+Run G
+-----
+
+``signoff run signoff/velourite_llx.toml -j 12`` on routed run G (First
+routed layouts, runs E to H), stopped after 80 minutes, when its timing
+audit had run for an hour, so the clocks, SDC, constrained, exceptions and
+record checks have no verdict here. Electrical and routing met their bars;
+they are marked failed only because their pending rows were no longer needed. The lines as printed, notes left out:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 85 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 108 s
+   PASS  design       14 of 14 items passed, 160 s
+   PASS  bench        18 of 18 items passed, 169 s
+   PASS  placement    4 of 4 items passed, 189 s
+   PASS  coverage     3 of 3 items passed, 276 s
+   PASS  crossings    9 of 9 items passed, 365 s
+   PASS  grid         7 of 7 items passed, 366 s
+   PASS  equiv        6 of 6 items passed, 418 s
+   PASS  lvs          7 of 7 items passed, 890 s
+   PASS  gatesim      24 of 24 items passed, 1132 s
+   PASS  rtl          7 of 7 items passed, 1214 s
+   FAIL  electrical   13 of 14 items passed, 1305 s
+           fail pending/*: nothing fails under the pending row velourite_llx:electrical: remove the row
+   PASS  parasitics   3 of 3 items passed, 1309 s
+   OPEN  slack        42 of 45 items passed, 1319 s
+           fail hold/shift/SS: -0.001629 ns (at least 0), u_resets.link_starting_q$_SDFF_PP0_/QN to u_resets.u_start_in_lnk.stage1$_SDFF_PP0_/D; 1 of 43650 endpoints miss, by 0.001629 ns in all [open: sh...
+           fail hold/shift/TT: -0.009664 ns (at least 0), u_resets.link_starting_q$_SDFF_PP0_/QN to u_resets.u_start_in_lnk.stage1$_SDFF_PP0_/D; 7 of 43650 endpoints miss, by 0.01686 ns in all [open: shi...
+           fail hold/shift/FF: -0.016093 ns (at least 0), u_resets.link_starting_q$_SDFF_PP0_/QN to u_resets.u_start_in_lnk.stage1$_SDFF_PP0_/D; 10 of 43650 endpoints miss, by 0.03888 ns in all [open: sh...
+   PASS  corners      11 of 11 items passed, 1319 s
+   PASS  macros       23 of 23 items passed, 1417 s
+   PASS  mutants      2 of 2 items passed, 1702 s
+   PASS  power        6 of 6 items passed, 1807 s
+   FAIL  drc          3 of 5 items passed, 1942 s
+           fail rule/M4.S.2: 272 of 'Min. horizontal spacing between M4 : 40nm' at (133.98, 197.34) in velourite_llx, (133.96, 197.34) in velourite_llx, (133.98, 196.19) in velourite_llx and 269 more; st...
+           fail rule/M4.W.5: 86 of 'Min. horizontal width of M4 : 44nm' at (148.30, 17.92) in velourite_llx, (148.32, 17.92) in velourite_llx, (148.30, 18.44) in velourite_llx and 83 more; stock blocks h...
+   FAIL  ir           0 of 2 items passed, 2373 s
+           fail drop/VDD: 9.6269 % (at most 3), 67.4 mV at u_rx_fifo.g_slice[5].u_ram.u_macro (185.274, 74.064)
+           fail drop/VSS: 11.182 % (at most 3), 78.3 mV at u_rx_fifo.g_slice[5].u_ram.u_macro (185.274, 74.064)
+   FAIL  routing      6 of 7 items passed, 2690 s
+           fail pending/*: nothing fails under the pending row velourite_llx:routing: remove the row
+   PASS  exceptions   3 of 3 items passed, 4731 s
+   PASS  clocks       13 of 13 items passed, 4733 s
+   PASS  constrained  19 of 19 items passed, 4733 s
+   PASS  sdc          25 of 25 items passed, 4737 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+
+Run H
+-----
+
+``signoff run signoff/velourite_llx.toml -j 12`` on routed run H, whole,
+in both modes (88 minutes). It failed three checks, each answered since in
+the sources: crossings, on the entry for ``scan_out`` that the ``scan_mode``
+gates had made empty; exceptions, on the false path to ``scan_out`` in
+``func.sdc`` that the gates had made empty; and record, because
+``runs/signoff.csv`` had no row yet. The lines as printed, with the notes
+that qualify a pass:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 87 s
+   PASS  structure    7 of 7 items passed, 131 s
+   PASS  design       14 of 14 items passed, 131 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        18 of 18 items passed, 153 s
+   PASS  placement    4 of 4 items passed, 244 s
+   PASS  coverage     3 of 3 items passed, 281 s
+   FAIL  crossings    8 of 9 items passed, 439 s
+           fail other/u_dn_fifo.storage: u_dn_fifo.storage, u_tx_fifo.out_data, scan_out: matches no crossing that an earlier entry has not taken; see crossings/crossings.tsv (an input that the SDC times...
+   PASS  equiv        6 of 6 items passed, 473 s
+   PASS  grid         7 of 7 items passed, 854 s
+   PASS  gatesim      24 of 24 items passed, 858 s
+   PASS  lvs          7 of 7 items passed, 970 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  mutants      2 of 2 items passed, 1076 s
+   PASS  macros       23 of 23 items passed, 1221 s
+   PASS  rtl          7 of 7 items passed, 1236 s
+           note: not a full proof: 281 of 66400 compare points rest on 20000 random cycles (u_rx.u_lcrc.part_crc_1[0][0], u_rx.u_lcrc.part_crc_1[0][10], u_rx.u_lcrc.part_crc_1[0][11] and 278 more)
+   PASS  parasitics   3 of 3 items passed, 1426 s
+   PASS  electrical   13 of 13 items passed, 1426 s
+   PASS  slack        45 of 45 items passed, 1434 s
+   PASS  corners      11 of 11 items passed, 1434 s
+   PASS  power        6 of 6 items passed, 1544 s
+   PASS  drc          3 of 3 items passed, 1806 s
+           note: the deck ran on 124 of the die's 616 windows; --seed draws others
+   PASS  ir           2 of 2 items passed, 1962 s
+           note: static, with ideal supplies: VDD over its 20 pin shapes on M9; VSS over its 19 pin shapes on M9
+   PASS  routing      6 of 6 items passed, 4753 s
+   FAIL  exceptions   2 of 3 items passed, 5278 s
+           fail paths: 1 of 25 exceptions match no path in any mode: set_false_path at constraints/func.sdc:165
+   PASS  clocks       13 of 13 items passed, 5280 s
+   PASS  constrained  19 of 19 items passed, 5281 s
+   PASS  sdc          25 of 25 items passed, 5283 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for velourite_llx: run once with --record, and commit it
+   SIGNOFF FAIL velourite_llx (not signed off): 26 passed; failed: crossings, exceptions, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures:
+
+::
+
+   bench_link_tx_gbytes_per_s=64
+   bench_link_rx_gbytes_per_s=64
+   bench_cycles=6611
+   bench_tx_gbytes_per_s=71.04
+   bench_rx_gbytes_per_s=71.04
+   synth_cells=84883
+   die_area_um2=58839
+   core_area_um2=58312
+   cell_area_um2=15878
+   wire_length_um=9.2957e+05
+   power_mw=315.18
+   period_ns=0.9009
+   setup_slack_ns=0.05633
+   hold_slack_ns=0.000736
+   timed_endpoints=88826
+   exceptions=25
+   excepted_endpoints=794
+   max_delays_ns=0.8
+
+Drop on the supplies, from its IR check: VDD 1.63% (11.4 mV), VSS 1.61%
+(11.3 mV), fed over the M9 pins.
