@@ -139,3 +139,79 @@ Its figures:
 
 Drop on the supplies, from its IR check: VDD 1.63% (11.4 mV), VSS 1.61%
 (11.3 mV), fed over the M9 pins.
+
+Final run
+---------
+
+``signoff run signoff/velourite_llx.toml -j 10 --record`` on the layout of the
+clean-clone CI trial of commit 1a65b07, whose final DEF is identical to run
+H's, whole, in both modes (about 90 minutes). It wrote the first rows of
+``runs/signoff.csv``. The lines as printed, with the notes that qualify a
+pass:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 100 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 130 s
+   PASS  design       14 of 14 items passed, 153 s
+   PASS  bench        18 of 18 items passed, 177 s
+   PASS  placement    4 of 4 items passed, 241 s
+   PASS  coverage     3 of 3 items passed, 313 s
+   PASS  crossings    8 of 8 items passed, 431 s
+   PASS  equiv        6 of 6 items passed, 463 s
+   PASS  grid         7 of 7 items passed, 766 s
+   PASS  lvs          7 of 7 items passed, 921 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x128, fakeram_256x64, fakeregfile_128x64, fakeregfile_64x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  electrical   13 of 13 items passed, 1334 s
+   PASS  parasitics   3 of 3 items passed, 1337 s
+   PASS  slack        45 of 45 items passed, 1343 s
+   PASS  corners      11 of 11 items passed, 1343 s
+   PASS  gatesim      24 of 24 items passed, 1392 s
+   PASS  power        6 of 6 items passed, 1429 s
+   PASS  rtl          7 of 7 items passed, 1564 s
+           note: not a full proof: 281 of 66400 compare points rest on 20000 random cycles (u_rx.u_lcrc.part_crc_1[0][0], u_rx.u_lcrc.part_crc_1[0][10], u_rx.u_lcrc.part_crc_1[0][11] and 278 more)
+   PASS  mutants      2 of 2 items passed, 1911 s
+   PASS  macros       23 of 23 items passed, 1932 s
+   PASS  ir           2 of 2 items passed, 1967 s
+           note: static, with ideal supplies: VDD over its 20 pin shapes on M9; VSS over its 19 pin shapes on M9
+   PASS  drc          3 of 3 items passed, 2000 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x128, fakeram_256x64, fakeregfile_128x64, fakeregfile_64x64
+           note: the deck ran on 124 of the die's 616 windows; --seed draws others
+   PASS  routing      6 of 6 items passed, 2381 s
+   PASS  exceptions   3 of 3 items passed, 4662 s
+   PASS  clocks       13 of 13 items passed, 4664 s
+   PASS  constrained  19 of 19 items passed, 4665 s
+   PASS  sdc          25 of 25 items passed, 4668 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS velourite_llx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures:
+
+::
+
+   bench_link_tx_gbytes_per_s=64
+   bench_link_rx_gbytes_per_s=64
+   bench_cycles=6611
+   bench_tx_gbytes_per_s=71.04
+   bench_rx_gbytes_per_s=71.04
+   synth_cells=84883
+   die_area_um2=58839
+   core_area_um2=58312
+   cell_area_um2=15878
+   wire_length_um=9.2957e+05
+   power_mw=315.18
+   period_ns=0.9009
+   setup_slack_ns=0.05633
+   hold_slack_ns=0.000736
+   timed_endpoints=88826
+   exceptions=24
+   excepted_endpoints=794
+   max_delays_ns=0.8
