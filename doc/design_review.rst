@@ -245,8 +245,10 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
      - Both pulses are registered at edge 3 of the NAK path, one edge after
        ``ack_nak_valid``. A beat carries one DLLP, so they cannot meet. An RTL
        assertion checks that they never pulse in the same cycle.
-     - errors run with DLLP errors in consecutive beats, assertion
-     - open: not tested
+     - errors run (an Ack out of range and a bad CRC in consecutive beats,
+       in each order, each counted once), assertion in the top that the two
+       pulses never meet
+     - passes
    * - DR-23
      - ``core_rst_n`` falls 0.9 ns after ``DL_INIT`` rises, shorter than one
        ``lnk_clk`` period, so the link-started flag may miss it and
@@ -255,8 +257,11 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
      - None in the RTL. The first DLLP leaves at least 6 ns after
        ``DL_INIT`` rises, so either value is safe. The plan leaves
        ``LINK_HELD`` free when the reset falls within 2 ns of ``DL_INIT``.
-     - resets run with ``core_rst_n`` in each cycle after ``LINK_ENABLE``
-     - open: not tested in that exact form
+     - resets run (``core_rst_n`` in each core cycle from the
+       ``LINK_ENABLE`` request to the first DLLP; ``LINK_HELD`` must be 1
+       once a DLLP has left, and the trials that read 0 and 1 may overlap
+       by 2 ns and one core cycle at most)
+     - passes
    * - DR-24
      - At power-up only ``core_rst_n`` is asserted. The link-started flag,
        cleared only by ``lnk_rst_n``, starts at a random value, and
@@ -273,8 +278,9 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
      - minor
      - The outcome is free. A testbench accepts the old or the new register
        value, and a descriptor that left the download FIFO is applied.
-     - resets run with ``hst_rst_n`` in each cycle of a register write
-     - open: not tested
+     - resets run (``hst_rst_n`` in each core cycle of a register write and
+       of a download; old or new value, descriptor applied whole or dropped)
+     - passes
    * - DR-26
      - One stream alone is granted in two cycles in a row with 127 unmatched
        entries. The second grant uses its next header's reserve bit,

@@ -119,10 +119,12 @@ module llx_reg_port (
   assign hst_reg_ack = ack_q & port_enable;
   assign hst_reg_rdata = host_read_data_q;
 
-  // one service for each request
+  // One service for each request. A host reset can withdraw the request a
+  // cycle before the core end's reset arrives, while the access it started
+  // still completes, so a request pending one cycle earlier also counts.
   always_ff @(posedge core_free_clk) begin
     if (!core_free_reset && reg_done) begin
-      assert (request_synced && !served_q)
+      assert (!served_q && (request_synced || $past(reg_pending)))
         else $error("llx_reg_port: reg_done without a pending request");
     end
   end

@@ -621,6 +621,15 @@ module velourite_llx
   assign events[EV_POISON_RECEIVED] = ev_poison_received;
   assign events[EV_RECORD_DROPPED] = 1'b0;
 
+  // Counter 9 counts the OR of the two DLLP error pulses, so one of two
+  // errors would be lost if they met in a cycle.
+  always_ff @(posedge core_root) begin
+    if (!core_reset) begin
+      assert (!(ev_tx_dllp_error && ev_rx_dllp_error))
+        else $error("velourite_llx: DLLP error pulses from tx and rx in one cycle");
+    end
+  end
+
   // control and status
   llx_ctrl u_ctrl (
     .clk           (ctrl_clk),
