@@ -219,11 +219,15 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 
 # Find flops that no chain reaches
-# The reset synchronizer flops have no scan twin and stay off the chains.
+# The reset synchronizer flops have no scan twin and the spare flops wait
+# for a metal change, so both stay off the chains.
 set unchained {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF)} $master_name] || [string match DFFASRHQN* $master_name]} {
+    continue
+  }
+  if {[string match u_spare_* [$inst getName]]} {
     continue
   }
   if {![dict exists $on_chain [$inst getName]]} {

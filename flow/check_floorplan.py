@@ -330,8 +330,17 @@ def main():
         return None
 
     scan_flops = {name for name, (master, _, _) in components.items() if master.startswith("SDFH")}
-    plain_flops = [name for name, (master, _, _) in components.items() if master.startswith(("DFFHQN", "DFFHQx"))]
+    spares = [name for name in components if name.startswith("u_spare_")]
+    plain_flops = [name for name, (master, _, _) in components.items()
+                   if master.startswith(("DFFHQN", "DFFHQx")) and not name.startswith("u_spare_")]
     check(not plain_flops, f"every plain flop swapped ({len(plain_flops)} left)")
+
+    # Spare groups in every region, off the chains
+    spare_regions = {name.split("_")[2] for name in spares}
+    check(spare_regions == {"gen", "tx", "rx", "fifo", "ctrl"},
+          f"spare cells in every region ({len(spares)} cells, regions {sorted(spare_regions)})")
+    spare_on_chain = [name for name in spares if (name, "SI") in net_of or components[name][0].startswith("SDF")]
+    check(not spare_on_chain, f"no spare cell on a chain ({len(spare_on_chain)} on)")
 
     on_chain = set()
     lengths = []

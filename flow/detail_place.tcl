@@ -1,7 +1,7 @@
 # Velourite-LLX repair and detailed placement
 
 source flow/open.tcl
-load_stage global_place
+load_stage spares
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DHL* DLL*}

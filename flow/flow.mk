@@ -8,13 +8,14 @@ FLOW_LOGS := $(BUILD_DIR)/logs
 
 include tools/tools.mk
 
-.PHONY: synth floorplan power scan global_place place images routed_images early check_floorplan check_floorplan_selftest flow_clean
+.PHONY: synth floorplan power scan global_place spares place images routed_images early check_floorplan check_floorplan_selftest flow_clean
 
 synth: $(BUILD_DIR)/synth/velourite_llx.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 power: $(BUILD_DIR)/power.odb
 scan: $(BUILD_DIR)/scan_swap.odb
 global_place: $(BUILD_DIR)/global_place.odb
+spares: $(BUILD_DIR)/spares.odb
 place: $(BUILD_DIR)/placed.odb
 
 # Synthesis
@@ -42,7 +43,11 @@ $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/scan_swap.odb flow/global_place.tcl 
 	$(call run_layout,flow/global_place.tcl,$(FLOW_LOGS)/global_place.log)
 	@grep -E "^scan stitch: .*(domain, [0-9]+ flops$$|chains)" $(FLOW_LOGS)/global_place.log
 
-$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/global_place.odb flow/detail_place.tcl $(FLOW_SETTINGS)
+$(BUILD_DIR)/spares.odb: $(BUILD_DIR)/global_place.odb flow/spares.tcl $(FLOW_SETTINGS)
+	$(call run_layout,flow/spares.tcl,$(FLOW_LOGS)/spares.log)
+	@grep -E "^spares:" $(FLOW_LOGS)/spares.log
+
+$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/spares.odb flow/detail_place.tcl $(FLOW_SETTINGS)
 	$(call run_layout,flow/detail_place.tcl,$(FLOW_LOGS)/detail_place.log)
 	@grep -E "^(Design area|tns|wns|placed:)" $(FLOW_LOGS)/detail_place.log
 
