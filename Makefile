@@ -10,6 +10,8 @@ all: place
 include flow/flow.mk
 -include tools/equivalence.mk
 -include flow/back_end.mk
+# The project's checks time the layout on its hand-off SPEF
+LAYOUT_SPEF ?= $(CHECK_DESIGN)/final.spef
 -include checks/checks.mk
 -include model/model.mk
 
@@ -28,7 +30,8 @@ function:
 	signoff run $(CONFIG) --only lock,design,bench --out $(CI_DIR)/function
 
 # Every landing: lock, design, bench, the flow as far as it goes, early
-# sign-off on the placed layout and the floorplan targets
+# sign-off on the placed layout, the floorplan targets, the project's checks
+# and the stand-alone SDC
 ci:
 	signoff lock
 	python3 scripts/design_json.py --check
@@ -41,6 +44,8 @@ ci:
 	python3 scripts/flow_gate.py $(BUILD_DIR)/logs/finish.log signoff/pending
 	$(MAKE) flow-gate-selftest checks-selftest
 	$(MAKE) checks
+	$(MAKE) -j 4 handoff_sdc_check TOOL_THREADS=2
+	$(MAKE) handoff_sdc_selftest TOOL_THREADS=2
 
 # Show the flow gate failing on bad logs
 flow-gate-selftest:
@@ -48,16 +53,27 @@ flow-gate-selftest:
 	! python3 scripts/flow_gate.py tests/cases/flow_gate/truncated.log tests/cases/flow_gate/empty_pending
 	@echo "flow gate self-test: 2 passed, 0 failed"
 
-# Whole sign-off from a clean checkout, with the project's own checks
+# Whole sign-off from a clean checkout, at the release bars, with the
+# project's own checks and the hand-off
 signoff: final views
-	signoff run $(CONFIG) --out build/signoff/velourite_llx
+	signoff run $(CONFIG) --release --record -j 10 --out build/signoff/velourite_llx
 	$(MAKE) checks
+	$(MAKE) -j 4 handoff_sdc_check TOOL_THREADS=2
+	$(MAKE) handoff
 
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and the SDC of both modes
-handoff: final views
-	@mkdir -p build/handoff
-	cp $(BUILD_DIR)/final/velourite_llx.gds $(BUILD_DIR)/velourite_llx.lef $(BUILD_DIR)/velourite_llx_*.lib build/handoff/
-	cp $(BUILD_DIR)/final.v build/handoff/velourite_llx.v
-	cp $(BUILD_DIR)/final.spef build/handoff/velourite_llx.spef
-	cp constraints/func.sdc constraints/shift.sdc build/handoff/
-	@ls build/handoff
+# Hand-off views: GDS, LEF, Liberty, netlist, SPEF, the stand-alone SDC of
+# both modes, and the trunk and enable reports
+HANDOFF_DIR := build/handoff
+
+handoff: final views handoff_sdc
+	$(MAKE) clock-report enable-report
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/final/velourite_llx.gds $(BUILD_DIR)/velourite_llx.lef $(BUILD_DIR)/velourite_llx_*.lib $(HANDOFF_DIR)/
+	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/velourite_llx.v
+	cp $(BUILD_DIR)/final.spef $(HANDOFF_DIR)/velourite_llx.spef
+	cp $(BUILD_DIR)/handoff_sdc/velourite_llx_func.sdc $(BUILD_DIR)/handoff_sdc/velourite_llx_shift.sdc $(HANDOFF_DIR)/
+	cp build/checks/clock/clock_report.txt $(HANDOFF_DIR)/velourite_llx_trunk.rpt
+	cp build/checks/enable/enable_report.txt $(HANDOFF_DIR)/velourite_llx_enable.rpt
+	cd $(HANDOFF_DIR) && sha256sum velourite_llx* > SHA256SUMS
+	@echo "handoff: $$(ls $(HANDOFF_DIR) | wc -l) files in $(HANDOFF_DIR)"

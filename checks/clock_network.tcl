@@ -25,6 +25,28 @@ proc load_layout {def_file sdc_file corner spef_file work_dir} {
     check_abort "no design in $def_file"
   }
 
+  source $::platform_dir/setRC.tcl
+
+  # Annotate parasitics
+  # The constraints come after them, as sign-off reads them, because the
+  # port budgets take the register nearest the mean clock arrival.
+  set annotated ""
+  if {$spef_file ne ""} {
+    puts "layout: reading parasitics from $spef_file"
+    set annotated [check_file $spef_file]
+    read_spef $annotated
+    set ::parasitics "read from $spef_file"
+  } elseif {[routed_net_count] > 0} {
+    puts "layout: extracting parasitics from the routed wires"
+    file mkdir $work_dir
+    set annotated [file join $work_dir extracted_$corner.spef]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [check_file $::platform_dir/rcx_patterns.rules]
+    write_spef $annotated
+    read_spef $annotated
+    set ::parasitics "extracted from the routed wires"
+  }
+
   # Time the tree as built
   set ::clock_tree_built 1
   puts "layout: reading $sdc_file"
@@ -32,22 +54,8 @@ proc load_layout {def_file sdc_file corner spef_file work_dir} {
   if {[llength [all_clocks]] == 0} {
     check_abort "$sdc_file defines no clock"
   }
-  source $::platform_dir/setRC.tcl
-
-  # Annotate parasitics
-  if {$spef_file ne ""} {
-    puts "layout: reading parasitics from $spef_file"
-    read_spef [check_file $spef_file]
-    set ::parasitics "read from $spef_file"
-  } elseif {[routed_net_count] > 0} {
-    puts "layout: extracting parasitics from the routed wires"
-    file mkdir $work_dir
-    set extracted [file join $work_dir extracted_$corner.spef]
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file [check_file $::platform_dir/rcx_patterns.rules]
-    write_spef $extracted
-    read_spef $extracted
-    set ::parasitics "extracted from the routed wires"
+  if {$annotated ne ""} {
+    read_spef $annotated
   } else {
     puts "layout: no routing, estimating parasitics from placement"
     estimate_parasitics -placement

@@ -52,10 +52,14 @@ set unclocked_pin ""
 foreach sink $sinks {
   lassign $sink pin region kind
   set arrival [clock_arrival $pin max]
-  if {![dict exists $region_stats $region]} {
-    dict set region_stats $region [list 0 0 1e9 -1e9 0]
+  # Keep each region's SRAMs in a row of their own
+  if {$kind ne "flop"} {
+    set region $region.sram
   }
-  lassign [dict get $region_stats $region] flops macros low high unclocked
+  if {![dict exists $region_stats $region]} {
+    dict set region_stats $region [list 0 0 1e9 -1e9 0 0.0 0]
+  }
+  lassign [dict get $region_stats $region] flops macros low high unclocked sum timed
   if {$kind eq "flop"} {
     incr flops
   } else {
@@ -66,10 +70,11 @@ foreach sink $sinks {
     if {$unclocked_pin eq ""} {
       set unclocked_pin $pin
     }
-    dict set region_stats $region [list $flops $macros $low $high $unclocked]
+    dict set region_stats $region [list $flops $macros $low $high $unclocked $sum $timed]
     continue
   }
-  dict set region_stats $region [list $flops $macros [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] $unclocked]
+  dict set region_stats $region [list $flops $macros [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] \
+    $unclocked [expr {$sum + $arrival}] [incr timed]]
   if {$arrival > $latest} {
     set latest $arrival
     set latest_pin $pin
@@ -138,18 +143,26 @@ foreach {region gate} $region_gates {
 lappend lines [format "%-31s %10.1f" "tap spread" $tap_spread]
 lappend lines ""
 lappend lines "Sinks by region"
-lappend lines [format "%-6s %7s %7s %10s %10s %10s %9s" region flops macros earliest latest spread unclocked]
+lappend lines [format "%-9s %7s %7s %10s %10s %10s %10s %9s" region flops macros earliest mean latest spread unclocked]
+set table_rows {}
 foreach region [concat trunk [dict keys $region_gates]] {
+  lappend table_rows $region
+  if {[dict exists $region_stats $region.sram]} {
+    lappend table_rows $region.sram
+  }
+}
+foreach region $table_rows {
   if {![dict exists $region_stats $region]} {
-    lappend lines [format "%-6s %7d %7d %10s %10s %10s %9d" $region 0 0 - - - 0]
+    lappend lines [format "%-9s %7d %7d %10s %10s %10s %10s %9d" $region 0 0 - - - - 0]
     continue
   }
-  lassign [dict get $region_stats $region] flops macros low high unclocked
+  lassign [dict get $region_stats $region] flops macros low high unclocked sum timed
   if {$high < $low} {
-    lappend lines [format "%-6s %7d %7d %10s %10s %10s %9d" $region $flops $macros - - - $unclocked]
+    lappend lines [format "%-9s %7d %7d %10s %10s %10s %10s %9d" $region $flops $macros - - - - $unclocked]
     continue
   }
-  lappend lines [format "%-6s %7d %7d %10.1f %10.1f %10.1f %9d" $region $flops $macros $low $high [expr {$high - $low}] $unclocked]
+  lappend lines [format "%-9s %7d %7d %10.1f %10.1f %10.1f %10.1f %9d" $region $flops $macros $low \
+    [expr {$sum / $timed}] $high [expr {$high - $low}] $unclocked]
 }
 lappend lines "earliest sink [string map {\\ {}} $earliest_pin]"
 lappend lines "latest sink [string map {\\ {}} $latest_pin]"

@@ -75,73 +75,82 @@ set_output_delay {*}$host_edge -min 0 $west_outputs
 # and drop its hold check, which a metastable stage makes meaningless.
 set crossing_limit 800
 
-proc bound_crossing {from_clocks endpoints} {
-  if {[llength $endpoints] == 0} {
-    puts "crossing bound: no endpoint for [get_object_name $from_clocks]"
-    return
-  }
-  # Bound the crossing below the core period
-  set_max_delay $::crossing_limit -ignore_clock_latency -from $from_clocks -to $endpoints
-  # Drop the hold check of the metastable first stage
-  set_false_path -hold -from $from_clocks -to $endpoints
-}
-
 # Bound each first stage from the clock that feeds it
 # The synchronizers have a synchronous reset of their own clock, so each list
 # names only the stages of one receiving clock, and that reset path keeps its
 # ordinary checks.
-set core_from_lnk [get_pins -quiet {
+set core_from_lnk [get_pins {
   u_resets.u_link_end_in_core.stage1*/D
   u_resets.u_started_in_core.stage1*/D
   u_tx_fifo.g_core_write.u_read_pointer_sync.stage1*/D
   u_rx_fifo.g_core_compare.u_write_pointer_sync.stage1*/D
 }]
-set core_from_hst [get_pins -quiet {
+set core_from_hst [get_pins {
   u_resets.u_host_end_in_core.stage1*/D
   u_dn_fifo.g_host_write.u_write_pointer_sync.stage1*/D
   u_up_fifo.g_core_write.u_read_pointer_sync.stage1*/D
   u_reg_port.u_request_sync.stage1*/D
 }]
-set lnk_from_core [get_pins -quiet {
+set lnk_from_core [get_pins {
   u_resets.u_link_core_in_lnk.stage1*/D
   u_resets.u_start_in_lnk.stage1*/D
   u_tx_fifo.g_link_compare.u_write_pointer_sync.stage1*/D
   u_rx_fifo.g_link_write.u_read_pointer_sync.stage1*/D
 }]
-set hst_from_core [get_pins -quiet {
+set hst_from_core [get_pins {
   u_resets.u_host_core_in_hst.stage1*/D
   u_dn_fifo.g_host_write.u_read_pointer_sync.stage1*/D
   u_up_fifo.g_core_write.u_write_pointer_sync.stage1*/D
   u_reg_port.u_ack_sync.stage1*/D
 }]
-bound_crossing [get_clocks lnk_clk] $core_from_lnk
-bound_crossing [get_clocks hst_clk] $core_from_hst
-bound_crossing [get_clocks core_clk] $lnk_from_core
-bound_crossing [get_clocks core_clk] $hst_from_core
 
-# Bound the host FIFO words
+# Bound the link stages into the core below the core period
+set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks lnk_clk] -to $core_from_lnk
+# Drop the hold check of the metastable link stages in the core
+set_false_path -hold -from [get_clocks lnk_clk] -to $core_from_lnk
+
+# Bound the host stages into the core below the core period
+set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks hst_clk] -to $core_from_hst
+# Drop the hold check of the metastable host stages in the core
+set_false_path -hold -from [get_clocks hst_clk] -to $core_from_hst
+
+# Bound the core stages into lnk_clk below the core period
+set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks core_clk] -to $lnk_from_core
+# Drop the hold check of the metastable core stages in lnk_clk
+set_false_path -hold -from [get_clocks core_clk] -to $lnk_from_core
+
+# Bound the core stages into hst_clk below the core period
+set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks core_clk] -to $hst_from_core
+# Drop the hold check of the metastable core stages in hst_clk
+set_false_path -hold -from [get_clocks core_clk] -to $hst_from_core
+
+# Host FIFO words
 # The host FIFOs keep their words in flops of the write clock, which the read
 # register takes once the synchronized pointer shows them written.
-bound_crossing [get_clocks hst_clk] [get_pins -quiet {u_dn_fifo.out_data*/D}]
-bound_crossing [get_clocks core_clk] [get_pins -quiet {u_up_fifo.out_data*/D}]
+set download_words [get_pins {u_dn_fifo.out_data*/D}]
+set upload_words [get_pins {u_up_fifo.out_data*/D}]
+# Bound the download words into the core like a synchronizer stage
+set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks hst_clk] -to $download_words
+# Drop the hold check of the download words, which are still while the pointer crosses
+set_false_path -hold -from [get_clocks hst_clk] -to $download_words
+# Bound the upload words into hst_clk like a synchronizer stage
+set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks core_clk] -to $upload_words
+# Drop the hold check of the upload words, which are still while the pointer crosses
+set_false_path -hold -from [get_clocks core_clk] -to $upload_words
 
-# Bound the register port words
+# Register port words
 # The request words and the read data are held still while the request and
 # acknowledge levels cross, and are read on the far side directly.
-set request_words [get_cells -quiet {u_reg_port.write_q* u_reg_port.address_q* u_reg_port.write_data_q*}]
-set read_words [get_cells -quiet {u_reg_port.core_read_data_q*}]
-if {[llength $request_words] > 0} {
-  # Bound the request words into the core like a synchronizer stage
-  set_max_delay $crossing_limit -ignore_clock_latency -from $request_words -to [get_clocks core_clk]
-  # Drop their hold check, since they are still while the request crosses
-  set_false_path -hold -from $request_words -to [get_clocks core_clk]
-}
-if {[llength $read_words] > 0} {
-  # Bound the read data into the host side like a synchronizer stage
-  set_max_delay $crossing_limit -ignore_clock_latency -from $read_words -to [get_clocks hst_clk]
-  # Drop its hold check, since it is still while the acknowledge crosses
-  set_false_path -hold -from $read_words -to [get_clocks hst_clk]
-}
+set request_words [get_cells {u_reg_port.write_q* u_reg_port.address_q* u_reg_port.write_data_q*}]
+set read_words [get_cells {u_reg_port.core_read_data_q*}]
+# Bound the request words into the core like a synchronizer stage
+set_max_delay $crossing_limit -ignore_clock_latency -from $request_words -to [get_clocks core_clk]
+# Drop their hold check, since they are still while the request crosses
+set_false_path -hold -from $request_words -to [get_clocks core_clk]
+# Bound the read data into the host side like a synchronizer stage
+set_max_delay $crossing_limit -ignore_clock_latency -from $read_words -to [get_clocks hst_clk]
+# Drop its hold check, since it is still while the acknowledge crosses
+set_false_path -hold -from $read_words -to [get_clocks hst_clk]
 
 # Reset inputs
 # The resets are asynchronous. Their assertion reaches the synchronizer

@@ -30,18 +30,23 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfi
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
 
 # Port groups
+# Every port but the clocks is on the tester in this mode.
 set clock_inputs [get_ports {core_clk lnk_clk hst_clk scan_clk}]
-set east_inputs [get_ports {lnk_tx_ready lnk_rx_valid lnk_rx_data[*]}]
-set east_outputs [get_ports {lnk_tx_data[*] lnk_tx_valid lnk_rx_ready}]
-set west_inputs [get_ports {hst_dn_data[*] hst_dn_valid hst_up_ready hst_reg_req hst_reg_write hst_reg_addr[*] hst_reg_wdata[*]}]
-set west_outputs [get_ports {hst_dn_ready hst_up_data[*] hst_up_valid hst_reg_ack hst_reg_rdata[*]}]
-set north_inputs [get_ports {core_rst_n lnk_rst_n hst_rst_n scan_mode scan_en scan_in[*]}]
-set north_outputs [get_ports {scan_out[*]}]
+set shift_inputs [get_ports {
+  lnk_tx_ready lnk_rx_valid lnk_rx_data[*]
+  hst_dn_data[*] hst_dn_valid hst_up_ready hst_reg_req hst_reg_write hst_reg_addr[*] hst_reg_wdata[*]
+  core_rst_n lnk_rst_n hst_rst_n scan_mode scan_en scan_in[*]
+}]
+set shift_outputs [get_ports {
+  lnk_tx_data[*] lnk_tx_valid lnk_rx_ready
+  hst_dn_ready hst_up_data[*] hst_up_valid hst_reg_ack hst_reg_rdata[*]
+  scan_out[*]
+}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $clock_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [concat $east_inputs $west_inputs $north_inputs]
-set_load 5 [concat $east_outputs $west_outputs $north_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $shift_inputs
+set_load 5 $shift_outputs
 
 # Budgets count from the mean clock arrival at the port registers.
 source /opt/signoff/sdc.tcl
@@ -50,8 +55,6 @@ source /opt/signoff/sdc.tcl
 # The resets are timed on scan_clk here, because the tester drives them in
 # step with the shift clock.
 set tester_edge [at_mean_arrival scan_clk]
-set shift_inputs [concat $east_inputs $west_inputs $north_inputs]
-set shift_outputs [concat $east_outputs $west_outputs $north_outputs]
 set_input_delay {*}$tester_edge -max 2000 $shift_inputs
 set_input_delay {*}$tester_edge -min 0 $shift_inputs
 set_output_delay {*}$tester_edge -max 2000 $shift_outputs

@@ -21,6 +21,7 @@ close $source
 close $target
 
 read_db $build_dir/final.odb
+read_spef $build_dir/final.spef
 set ::clock_tree_built 1
 read_sdc $view_sdc
 read_spef $build_dir/final.spef
@@ -33,6 +34,39 @@ puts "abstract: timing view in $build_dir/velourite_llx_$corner.lib"
 
 # Write the physical abstract once, from the slow session
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/velourite_llx.lef
-  puts "abstract: LEF in $build_dir/velourite_llx.lef"
+  set lef_file $build_dir/velourite_llx.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # Keep obstructions on the signal layers only
+  # The writer also blocks the implant layers and M8 and M9 over the whole
+  # die, which would keep the chip's supply straps off the block's own
+  # supply pins there.
+  set channel [open $lef_file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set kept {}
+  set in_obstruction 0
+  set keep_layer 1
+  set dropped {}
+  foreach line $lines {
+    set words [string trim $line]
+    if {$words eq "OBS"} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && $words eq "END"} {
+      set in_obstruction 0
+      set keep_layer 1
+    } elseif {$in_obstruction && [regexp {^LAYER (\S+) ;$} $words -> layer]} {
+      set keep_layer [regexp {^M[1-7]$} $layer]
+      if {!$keep_layer} {
+        lappend dropped $layer
+      }
+    }
+    if {!$in_obstruction || $keep_layer} {
+      lappend kept $line
+    }
+  }
+  set channel [open $lef_file w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
+  puts "abstract: LEF in $lef_file, obstructions on $dropped dropped"
 }

@@ -13,6 +13,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 read_db $build_dir/final.odb
+read_spef $build_dir/final.spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 read_spef $build_dir/final.spef

@@ -1,18 +1,22 @@
 # Velourite-LLX routed ECO
 
 source flow/open_corners.tcl
-load_stage detail_route
-read_constraints_after_tree
+puts "load: $build_dir/detail_route.odb"
+read_db $build_dir/detail_route.odb
+set_wire_values
 
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_dont_use $dont_use_cells
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Time the routed database
-extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
-write_spef $build_dir/eco_input.spef
-read_spef $build_dir/eco_input.spef
+# Time the routed database on the sign-off extraction
+# The constraints follow the parasitics, so that the port budgets count
+# from the same register as at sign-off.
+read_spef $build_dir/detail_route_def.spef
+set ::clock_tree_built 1
+read_sdc $func_sdc
+read_spef $build_dir/detail_route_def.spef
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -45,13 +49,16 @@ foreach port [get_ports *] {
 puts "eco: [llength $bare_ports] ports meet logic directly"
 
 # Repair the last misses in place
-# Hold keeps 5 ps in hand, because sign-off reads hold a few ps worse than
-# the flow. The edits stay inside an incremental global route, so the
-# router takes up only the nets that they touched. A database that meets
-# both and has no bare port passes through unchanged, since each reroute
-# can disturb clean wires.
-set hold_target 5.0
-if {$setup_before < 0.0 || $hold_before < $hold_target || [llength $bare_ports] > 0} {
+# The timing above reads sign-off's own extraction, so hold keeps only 6 ps
+# in hand for the 5 ps that sign-off must find, since each ps of margin costs
+# about a thousand buffers here. Setup is held at 57 ps, 1 ps above the
+# last signed-off figure. The edits stay inside an incremental global route,
+# so the router takes up only the nets that they touched. A database that
+# meets both and has no bare port passes through unchanged, since each
+# reroute can disturb clean wires.
+set hold_target 6.0
+set setup_target 57.0
+if {$setup_before < $setup_target || $hold_before < $hold_target || [llength $bare_ports] > 0} {
   global_route -start_incremental
 
   # Buffer the bare ports at their pins and keep the buffers
@@ -69,8 +76,8 @@ if {$setup_before < 0.0 || $hold_before < $hold_target || [llength $bare_ports] 
   }
 
   repair_design
-  if {$setup_before < 0.0} {
-    repair_timing -setup -skip_last_gasp
+  if {$setup_before < $setup_target} {
+    repair_timing -setup -setup_margin $setup_target -skip_last_gasp
   }
   repair_timing -hold -hold_margin $hold_target
   detailed_placement
@@ -90,11 +97,13 @@ puts "eco: $drc_count router violations"
 
 save_stage eco
 
-# Time again on extracted wires
+# Time again on the router's extraction
+# This is a quick look only. The next stage times this database on the
+# sign-off extraction of its DEF.
 extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
 write_spef $build_dir/eco.spef
 read_spef $build_dir/eco.spef
-puts [format "eco: after, setup %.1f ps, hold %.1f ps (before %.1f, %.1f)" \
+puts [format "eco: after, on the router's extraction, setup %.1f ps, hold %.1f ps (before %.1f, %.1f)" \
   [worst_slack -max] [worst_slack -min] $setup_before $hold_before]
 report_tns
 report_corner_slacks eco

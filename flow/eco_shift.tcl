@@ -9,24 +9,19 @@
 # at the finish stage.
 
 source flow/open_corners.tcl
-puts "load: $build_dir/eco.odb"
-read_db $build_dir/eco.odb
-set ::clock_tree_built 1
-read_sdc $shift_sdc
-set_wire_values
+load_routed_stage eco $shift_sdc $build_dir/eco_def.spef
 
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_dont_use $dont_use_cells
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-read_spef $build_dir/eco.spef
 set hold_before [worst_slack -min]
 puts [format "eco shift: before, hold %.1f ps" $hold_before]
 report_corner_slacks "eco shift before"
 
-# Repair with the same 5 ps in hand as the functional ECO
-set hold_target 5.0
+# Repair with the same 6 ps in hand as the functional ECO
+set hold_target 6.0
 if {$hold_before < $hold_target} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $hold_target
@@ -44,11 +39,13 @@ puts "eco shift: [count_violations $report_dir/eco_shift_drc.rpt] router violati
 
 save_stage eco_shift
 
-# Time again on extracted wires
+# Time again on the router's extraction
+# This is a quick look only. The final timing reads the sign-off extraction
+# of the final DEF.
 extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
 write_spef $build_dir/eco_shift.spef
 read_spef $build_dir/eco_shift.spef
-puts [format "eco shift: after, hold %.1f ps (before %.1f)" [worst_slack -min] $hold_before]
+puts [format "eco shift: after, on the router's extraction, hold %.1f ps (before %.1f)" [worst_slack -min] $hold_before]
 report_corner_slacks "eco shift"
 report_checks -path_delay min -group_path_count 10 > $report_dir/eco_shift_hold.rpt
 puts "eco shift: reports in $report_dir"

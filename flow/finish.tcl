@@ -1,8 +1,9 @@
 # Velourite-LLX fill, final checks and hand-off files
 
 source flow/open_corners.tcl
-load_stage eco_shift
-read_constraints_after_tree
+puts "load: $build_dir/eco_shift.odb"
+read_db $build_dir/eco_shift.odb
+set_wire_values
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
@@ -35,8 +36,11 @@ puts "finish: netlist in $build_dir/final.v"
 
 # Extract and time at both corners
 extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+write_spef $build_dir/finish.spef
+read_spef $build_dir/finish.spef
+set ::clock_tree_built 1
+read_sdc $func_sdc
+read_spef $build_dir/finish.spef
 puts "finish: extracted"
 report_tns
 report_wns

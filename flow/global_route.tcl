@@ -2,7 +2,6 @@
 
 source flow/open_corners.tcl
 load_stage cts
-read_constraints_after_tree
 
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_dont_use $dont_use_cells
@@ -19,6 +18,9 @@ set_global_routing_layer_adjustment M4-M7 0.25
 global_route -congestion_iterations 100 \
   -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Take the port budgets from the routed estimates
+read_constraints_after_tree
 puts "global route: before repair"
 report_tns
 report_wns

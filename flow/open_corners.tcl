@@ -72,6 +72,21 @@ proc save_stage {name} {
   write_def $::build_dir/$name.def
 }
 
+# Open a routed stage on its extracted wires
+# The port budgets count from the register nearest the mean clock arrival,
+# so the constraints are read only once the wires are annotated, in the
+# order that sign-off reads them. Read before the parasitics, they chose a
+# register up to 14 ps away from the mean of the extracted tree.
+proc load_routed_stage {name sdc spef} {
+  puts "load: $::build_dir/$name.odb on $spef"
+  read_db $::build_dir/$name.odb
+  set_wire_values
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  read_spef $spef
+}
+
 # Re-read the constraints behind a built tree
 # The port budgets follow the mean arrival at the port registers, which the
 # SDC takes from the tree once clock_tree_built is set.

@@ -4,10 +4,14 @@ include = "signoff/velourite_llx.limits.toml"
 design = "design.json"
 patience = 4
 
+# the layout folder; -D layout=FOLDER judges another build of the flow
+[vars]
+layout = "build/velourite_llx"
+
 [files]
-synth = "build/velourite_llx/synth/velourite_llx.v"
-def = "build/velourite_llx/final/velourite_llx.def"
-gds = "build/velourite_llx/final/velourite_llx.gds"
+synth = "$layout/synth/velourite_llx.v"
+def = "$layout/final/velourite_llx.def"
+gds = "$layout/final/velourite_llx.gds"
 
 # modes
 [[mode]]
