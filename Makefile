@@ -56,7 +56,7 @@ flow-gate-selftest:
 # Whole sign-off from a clean checkout, at the release bars, with the
 # project's own checks and the hand-off
 signoff: final views
-	signoff run $(CONFIG) --release --record -j 10 --out build/signoff/velourite_llx
+	signoff run $(CONFIG) --release -j 10 --out build/signoff/velourite_llx
 	$(MAKE) checks
 	$(MAKE) -j 4 handoff_sdc_check TOOL_THREADS=2
 	$(MAKE) handoff
