@@ -3,91 +3,395 @@ Velourite-LLX integration
 
 Velourite-LLX is delivered as one hard macro, and the chip places four copies,
 one per emulated x16 port. Each copy abuts its link controller on the east
-side, reaches the host fabric on the west side and takes its clocks, resets
-and scan on the north side. The first outline is 208 um wide and 270 um tall.
-The exact outline is fixed at RTL freeze, so you should plan the chip around
-an outline of up to about 211 x 274 um until then. The design itself is
-described in *Velourite-LLX plan*, and the port behaviour and registers in
+edge, reaches the host fabric across the die to the west, and takes its
+clocks, resets and scan from the north. The outline is 212.814 x 276.480 um.
+It was fixed at RTL freeze and stays fixed for every later layout. The design
+is described in *Velourite-LLX plan*, and the port behaviour and registers in
 *Velourite-LLX interface*.
 
-Layers
-------
+Each figure below names the run that made it. Run J is the layout of
+release 1.0, and its sign-off figures come from the release run.
 
-The block routes signals on M2 to M7, and its power grid uses M8 and M9 over
-the whole outline. You cannot route chip signals over the block. Its LEF
-obstructs every routing layer except at the pins.
+Outline and pins
+----------------
 
-Ports and budgets
------------------
+Coordinates are for the block in R0, from the lower left corner of the
+outline. Every pin lies on the outline, and the south edge has none. The
+spans are pin centres along the edge, from the final DEF of run J.
 
-Port budgets count from the mean clock arrival at the block's port registers.
-The block's Liberty model gives the insertion delay to those registers, so you
-can balance the neighbour's clock against it.
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Interface
+     - Pins
+     - Span (um)
+     - Layers
+   * - east
+     - link receive (``lnk_rx_*``)
+     - 578
+     - y 6.8 to 88.0
+     - M4, M6
+   * - east
+     - link transmit (``lnk_tx_*``)
+     - 578
+     - y 97.0 to 164.8
+     - M4, M6
+   * - west
+     - register port (``hst_reg_*``)
+     - 79
+     - y 10.0 to 129.1
+     - M4, M6
+   * - west
+     - host download (``hst_dn_*``)
+     - 130
+     - y 11.0 to 180.0
+     - M4, M6
+   * - west
+     - host upload (``hst_up_*``)
+     - 130
+     - y 44.3 to 119.8
+     - M4, M6
+   * - north
+     - ``hst_clk``, ``hst_rst_n``
+     - 2
+     - x 8.0, 16.0
+     - M7, M5
+   * - north
+     - ``scan_in[23:0]``
+     - 24
+     - x 20.0 to 84.9
+     - M5, M7
+   * - north
+     - ``scan_en``, ``scan_mode``, ``scan_clk``
+     - 3
+     - x 94.4, 96.2, 102.4
+     - M7
+   * - north
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - x 106.4, 109.5
+     - M7, M5
+   * - north
+     - ``scan_out[23:0]``
+     - 24
+     - x 126.4 to 129.1
+     - M5, M7
+   * - north
+     - ``lnk_rst_n``, ``lnk_clk``
+     - 2
+     - x 196.8, 204.8
+     - M7
+
+The three host interfaces interleave along the west edge. The clock pins are
+0.032 x 0.4 um on M7 tracks.
+
+Neighbours and layers
+---------------------
+
+The link controller abuts the east edge, and its pins must meet the block's
+pins at the same height and on the same layer. The link budgets assume this
+abutment. The host fabric is across the die to the west, and the host budgets
+leave time for that route. Clocks, resets and scan come from the north.
+
+Inside the outline the block uses M1 to M7 for its cells and signals (the
+router uses M2 to M7) and M1 to M9 for its power grid. Its core stands
+0.54 um inside the outline. The LEF abstract obstructs M1 to M7 over the whole
+outline, except at the pins, and leaves M8 and M9 to the supply pins. You
+must not route chip signals over the block on M1 to M7. M8 and M9 carry the block's own supply straps over the whole
+core, and these straps are its supply pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Straps
+     - Width, pitch
+     - Positions (um)
+   * - M9
+     - vertical, y 0.53 to 275.95
+     - 20 ``VDD``, 19 ``VSS``
+     - 2.0 um, 10.8 um per net
+     - ``VDD`` at x 3.54 + 10.8 k, ``VSS`` at x 6.54 + 10.8 k (left edges)
+   * - M8
+     - horizontal, x 0.54 to 212.27
+     - 26 ``VDD``, 25 ``VSS``
+     - 2.0 um, 10.8 um per net
+     - ``VDD`` at y 3.54 + 10.8 k, ``VSS`` at y 6.54 + 10.8 k (lower edges)
+
+The M8 and M9 straps are joined inside the block, so the chip needs to
+connect only the M9 straps. The chip grid must feed every one of them, for
+example with M9 straps of its own on the same positions. No chip signal may
+cross the block on M8 or M9. The drop in the chip's feed counts against the
+chip's share of the IR-drop budget (Power).
+
+Views
+-----
+
+``make handoff`` builds the routed layout and its views and copies them to
+``build/handoff/``, with their checksums in ``SHA256SUMS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``velourite_llx.gds``
+     - the merged layout. The SRAM and register-file macros are the kit's
+       fake macros and are left empty
+   * - ``velourite_llx.lef``
+     - the abstract: outline, signal pins, ``VDD`` and ``VSS`` on M8 and M9,
+       obstructions on M1 to M7 over the whole outline
+   * - ``velourite_llx_slow.lib``, ``velourite_llx_fast.lib``
+     - timing models at SS and FF, functional mode
+   * - ``velourite_llx.v``
+     - the routed netlist, with scan chains stitched and spare cells
+   * - ``velourite_llx.spef``
+     - parasitics extracted from the routed layout
+   * - ``velourite_llx_func.sdc``, ``velourite_llx_shift.sdc``
+     - stand-alone constraints of the functional and scan shift modes, with
+       the reference register of each budget written out
+   * - ``velourite_llx_trunk.rpt``
+     - trunk report: tap arrivals, insertion and spread of ``core_clk`` and
+       the share of gated flops, in both modes at SS and FF
+   * - ``velourite_llx_enable.rpt``
+     - enable report: slack of the gating checks at each regional gate's
+       enable and the share of gated flops, in both modes at SS and FF
+
+Each timing model is written from the routed database with its extracted
+parasitics, one corner per session, under the functional constraints with
+the driving cells removed. The chip drives the inputs itself, and a driving
+cell left in the model would be counted into every arc of the clock ports.
+The models have no shift-mode arcs, so time scan shift at the chip with the
+netlist, the SPEF and the shift constraints. Every figure read from the
+models is an estimate of the routed block.
+
+Port budgets
+------------
+
+The block is timed against these budgets, which you must meet at the chip.
+Input and output delays count from the mean clock arrival at the block's port
+registers. The stand-alone SDC names the register nearest that mean.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Side
-     - Ports
+     - Mode
      - Clock
-     - Input and output delay
-     - Driver and load assumed
-   * - link transmit
-     - east
-     - ``lnk_tx_data[575:0]``, ``lnk_tx_valid`` out, ``lnk_tx_ready`` in
+     - Input delay, max and min
+     - Output delay, max and min
+     - Driver, load
+   * - link transmit and receive
+     - ``func``
      - ``lnk_clk``
-     - 0.4 ns
-     - BUFx2, 3 fF (abutting)
-   * - link receive
-     - east
-     - ``lnk_rx_data[575:0]``, ``lnk_rx_valid`` in, ``lnk_rx_ready`` out
-     - ``lnk_clk``
-     - 0.4 ns
-     - BUFx2, 3 fF (abutting)
-   * - host download
-     - west
-     - ``hst_dn_data[127:0]``, ``hst_dn_valid`` in, ``hst_dn_ready`` out
+     - 0.4 ns, 0
+     - 0.4 ns, 0
+     - BUFx2, 3 fF
+   * - host download, upload and register port
+     - ``func``
      - ``hst_clk``
-     - 1.0 ns
+     - 1.0 ns, 0
+     - 1.0 ns, 0
      - BUFx4, 10 fF
-   * - host upload
-     - west
-     - ``hst_up_data[127:0]``, ``hst_up_valid`` out, ``hst_up_ready`` in
-     - ``hst_clk``
-     - 1.0 ns
-     - BUFx4, 10 fF
-   * - register port
-     - west
-     - ``hst_reg_req``, ``hst_reg_write``, ``hst_reg_addr[11:0]``,
-       ``hst_reg_wdata[31:0]`` in, ``hst_reg_ack``, ``hst_reg_rdata[31:0]``
-       out
-     - ``hst_clk``
-     - 1.0 ns
-     - BUFx4, 10 fF
-   * - clocks and resets
-     - north
-     - ``core_clk``, ``lnk_clk``, ``hst_clk``, ``scan_clk``, ``core_rst_n``,
-       ``lnk_rst_n``, ``hst_rst_n``
+   * - resets, ``scan_in``
+     - ``func``
+     - none
+     - bounded to 0.8 ns, no hold check
      -
-     - resets asynchronous
-     - BUFx4, 5 fF
-   * - scan
-     - north
-     - ``scan_mode``, ``scan_en``, ``scan_in[23:0]`` in, ``scan_out[23:0]``
-       out
+     - BUFx4
+   * - ``scan_out``
+     - ``func``
+     - ``core_clk``
+     -
+     - 0, held at 0 by ``scan_mode``
+     - 5 fF
+   * - every port but the clocks
+     - ``shift``
      - ``scan_clk``
-     - 2.0 ns in shift
+     - 2.0 ns, 0
+     - 2.0 ns, 0
      - BUFx4, 5 fF
 
-The east edge carries 1,156 pins in two halves of 578. The transmit half lies
-at y 97 to 183 and the receive half at y 2 to 88, on M4 and M6, and the link
-controller's pins must face them. The host pins lie on the west edge along
-y 10 to 180.
+In ``func`` mode ``scan_mode`` and ``scan_en`` are held at 0. The setup
+uncertainty is 27 ps on ``core_clk``, 30 ps on ``lnk_clk`` and 60 ps on
+``hst_clk`` and ``scan_clk``, and the hold uncertainty is 8 ps on every
+clock.
 
-All link and host ports use valid/ready handshakes, and the register port a
-four-phase handshake. You must hold ``scan_mode`` and ``scan_en`` at 0 in
-functional use.
+Port latencies
+--------------
+
+The figures below are read from the timing models of run J at a transition
+of 20 ps on the clock and data pins and at the loads of the budgets. They are
+estimates. Setup, hold and clock-to-output are counted from the clock pin, so
+they include the block's insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Insertion at SS, min to max (ps)
+     - Insertion at FF, min to max (ps)
+     - Pin capacitance at SS (fF)
+   * - ``core_clk``
+     - 247.4 to 285.5
+     - 155.4 to 185.5
+     - 1.05
+   * - ``lnk_clk``
+     - 203.4 to 227.9
+     - 135.0 to 155.5
+     - 10.51
+   * - ``hst_clk``
+     - 175.8 to 189.4
+     - 118.7 to 128.9
+     - 10.32
+   * - ``scan_clk``
+     - no arc in the functional model
+     -
+     - 2.56
+
+The trunk report gives a ``core_clk`` insertion of at most 313.4 ps at SS
+with the late derate (run J, release 1.0 run).
+
+Inputs, worst bit of each port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+     - Capacitance SS (fF)
+   * - ``lnk_rx_data``
+     - ``lnk_clk``
+     - 50.9
+     - 106.6
+     - -6.2
+     - 93.6
+     - 8.96
+   * - ``lnk_rx_valid``
+     - ``lnk_clk``
+     - 37.0
+     - 54.9
+     - -10.2
+     - 59.5
+     - 0.65
+   * - ``lnk_tx_ready``
+     - ``lnk_clk``
+     - 200.4
+     - 74.7
+     - 111.0
+     - 61.8
+     - 0.64
+   * - ``hst_dn_data``
+     - ``hst_clk``
+     - 103.9
+     - 47.3
+     - 28.3
+     - 55.5
+     - 5.41
+   * - ``hst_dn_valid``
+     - ``hst_clk``
+     - 229.0
+     - 33.1
+     - 103.7
+     - 41.4
+     - 0.61
+   * - ``hst_up_ready``
+     - ``hst_clk``
+     - 239.6
+     - 51.3
+     - 123.6
+     - 50.5
+     - 0.61
+   * - ``hst_reg_req``
+     - ``hst_clk``
+     - 237.6
+     - 25.4
+     - 109.2
+     - 43.2
+     - 0.90
+   * - ``hst_reg_write``
+     - ``hst_clk``
+     - 51.3
+     - 35.1
+     - 2.1
+     - 48.7
+     - 0.62
+   * - ``hst_reg_addr``
+     - ``hst_clk``
+     - 65.3
+     - 29.2
+     - 9.5
+     - 45.3
+     - 0.96
+   * - ``hst_reg_wdata``
+     - ``hst_clk``
+     - 64.3
+     - 44.0
+     - 9.1
+     - 53.9
+     - 0.93
+
+Outputs, over all bits of each port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Clock to output SS, min to max (ps)
+     - Clock to output FF, min to max (ps)
+     - Capacitance SS (fF)
+   * - ``lnk_tx_data``
+     - ``lnk_clk``
+     - 284.7 to 341.7
+     - 179.5 to 206.0
+     - 3.21
+   * - ``lnk_tx_valid``
+     - ``lnk_clk``
+     - 352.1 to 419.3
+     - 216.7 to 249.2
+     - 0.21
+   * - ``lnk_rx_ready``
+     - ``lnk_clk``
+     - 335.5 to 443.3
+     - 207.1 to 261.8
+     - 0.80
+   * - ``hst_dn_ready``
+     - ``hst_clk``
+     - 307.6 to 429.0
+     - 186.6 to 249.1
+     - 0.15
+   * - ``hst_up_data``
+     - ``hst_clk``
+     - 284.7 to 338.7
+     - 177.8 to 201.7
+     - 2.16
+   * - ``hst_up_valid``
+     - ``hst_clk``
+     - 327.0 to 429.6
+     - 195.0 to 248.7
+     - 0.38
+   * - ``hst_reg_ack``
+     - ``hst_clk``
+     - 323.1 to 442.8
+     - 196.6 to 258.9
+     - 0.29
+   * - ``hst_reg_rdata``
+     - ``hst_clk``
+     - 285.5 to 324.1
+     - 177.1 to 191.9
+     - 1.46
+
+The handshake bits (``*_valid``, ``*_ready``, ``hst_reg_req`` and
+``hst_reg_ack``) have the longest arcs. The models also carry setup arcs for
+the resets and ``scan_in``, which follow from their 0.8 ns bound and not
+from a budget. ``scan_out`` has no arc in functional mode.
 
 Clocks
 ------
@@ -97,39 +401,36 @@ Clocks
 
    * - Clock
      - Frequency
-     - Pin
-     - Notes
+     - Source
    * - ``core_clk``
      - 1.11 GHz
-     - north edge, x 104
-     - from the chip PLL over the top spine. Insertion to every flop and SRAM
-       is at most 380 ps at SS
+     - the chip PLL over the top spine
    * - ``lnk_clk``
      - 1.0 GHz
-     - north edge, x 202 to 208
-     - the link controller's PHY clock, asynchronous to the others
+     - the link controller's PHY clock
    * - ``hst_clk``
      - 500 MHz
-     - north edge, x 0 to 6
-     - the host fabric clock, asynchronous to the others
+     - the host fabric clock
    * - ``scan_clk``
      - 100 MHz
-     - north edge
-     - shift only. It replaces all three functional clocks when ``scan_mode``
-       is 1
+     - the chip's scan controller, shift only
 
-The block has no clock output and needs no phase relation between its
-functional clocks.
+The functional clocks are asynchronous to each other, and the block needs no
+phase relation between them. The block has no clock output.
 
 Resets
 ------
 
-Each reset is active low and asserted asynchronously. The block synchronizes
-it into every domain that it clears. You must hold a reset low for at least
-64 ns with every clock running.
+Each reset is active low and asserted asynchronously, and the block
+synchronizes it into every domain that it clears. Hold a reset low for at
+least 64 ns with every clock running.
 
-- At power-up, assert all three resets together. You may release them in any
-  order.
+At power-up you must assert all three resets together, because the record of
+a started link lives in the ``lnk_clk`` domain and is random until
+``lnk_rst_n`` clears it. You can release them in any order. The block
+orders its own release: the link or host end of each FIFO leaves reset
+first, then its core end, and a port takes no transfer until both ends run.
+
 - ``lnk_rst_n`` alone takes the data link layer down and restarts it.
 - ``hst_rst_n`` alone clears the host FIFOs and the register handshake. A
   register write in flight may or may not take effect.
@@ -137,50 +438,99 @@ it into every domain that it clears. You must hold a reset low for at least
   ``STATUS.LINK_HELD`` is then 1 and the link stays inactive until you pulse
   ``lnk_rst_n``. The block cannot request a link reset itself.
 
-No port takes a transfer while the logic behind it is in reset, and no port
-takes one until both ends of its FIFO have left reset.
-
 Scan
 ----
 
-The block has 24 scan chains on ``scan_in[23:0]`` and ``scan_out[23:0]``.
-Each chain stays within one clock domain. In shift mode (``scan_mode`` and
-``scan_en`` at 1) ``scan_clk`` drives every flop and every regional clock gate
-is open. The chip's scan controller must hold ``scan_mode`` static during a
-test.
-
-Abstract views
---------------
+The block has full scan with 24 chains. Each chain keeps to one clock domain.
+The lengths below are from the scan stitching of run J.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - LEF
-     - outline, pins, supply pins, obstructions on every layer
-   * - Liberty
-     - port timing at SS and FF, in the ``func`` and ``shift`` modes
-   * - netlist
-     - the routed netlist with scan chains stitched
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - constraints of the ``func`` and ``shift`` modes
-   * - GDS
-     - the merged layout
+   * - ``scan_in`` and ``scan_out`` bits
+     - Domain
+     - Flops per chain
+     - Flops
+   * - 0 to 20
+     - ``core_clk``
+     - 866 or 867
+     - 18,201
+   * - 21, 22
+     - ``lnk_clk``
+     - 610, 611
+     - 1,221
+   * - 23
+     - ``hst_clk``
+     - 719
+     - 719
+   * - all 24
+     -
+     - 610 to 867
+     - 20,141
 
-The SRAMs have only a typical model, so the timing and power figures that rest
-on them are estimates.
+The reset synchronizer flops and the spare flops are on no chain. ASAP7's
+scan flop (``SDFH``) has only a QN output, so every stage inverts, and a
+chain passes its data straight or inverted depending on its length and the
+inverters along it. The scan check (``make checks``) lists each chain as
+inverting or direct in its report.
+
+To shift:
+
+1. Set ``scan_mode`` to 1. The clock muxes then drive all three trees from
+   ``scan_clk``. Hold ``scan_mode`` static for the whole test.
+2. Set ``scan_en`` to 1. Every scan flop then takes its scan input and every
+   regional clock gate is open.
+3. Clock ``scan_clk`` at up to 100 MHz (10 ns period). Inputs and outputs
+   have the 2.0 ns shift budgets, and the resets are timed on ``scan_clk`` in
+   this mode too.
+
+Each ``scan_out`` is gated by ``scan_mode``, so it stays at 0 in functional
+use. Hold ``scan_mode`` and ``scan_en`` at 0 in functional use. Only shift is
+constrained: the shift constraints hold ``scan_en`` at 1, and no capture
+mode is timed.
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are the block's M8 and M9 straps, and you
-connect the chip grid to the M9 straps. The block keeps its static IR drop
-within 3% of each rail, measured from its supply pins. The chip's own drop to
-those pins adds to it, so the chip budget must leave the block its 3%.
+The specification's limit on static IR drop, 3% of each rail, is shared
+between the block and the chip grid. The block's drop was measured from its
+M9 straps with an ideal supply on each of them, and the rest is left for the
+chip grid up to those straps.
 
-The SRAMs draw 95.6 mW for the drop analysis at 8 streams (1.8 mW more per
-added stream). Cell power comes from the sustained workload run of the
-testbench.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - limit, block and chip together
+     - 3% (21.0 mV)
+     - 3% (21.0 mV)
+     - the specification's
+   * - block, from its M9 straps
+     - 1.54% (10.8 mV)
+     - 1.61% (11.3 mV)
+     - run J, release 1.0 sign-off
+   * - left for the chip grid
+     - 1.46% (10.2 mV)
+     - 1.39% (9.7 mV)
+     - run J, release 1.0 sign-off
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - total power of one copy (estimate)
+     - 315.3 mW
+     - run J, release 1.0 sign-off
+   * - SRAM power in the drop analysis, six streams
+     - 92.0 mW
+     - the specification's SRAM powers
+
+The cell activity comes from the testbench's workload run, which holds every
+clock at its nominal period and keeps the link busy both ways. The SRAMs and
+register files have only typical models, and their power is the
+specification's figure per macro, so the power and the drop are estimates.

@@ -65,40 +65,46 @@ Acks and Naks to ``tx``, credit limits to ``gen`` and events to ``ctrl``.
 Sizing and outline
 ------------------
 
-The sizing parameter ``STREAMS`` (``llx_pkg``, range 3 to 10, planned 8) is set
-once after trial synthesis to bring the synthesized count nearest 85,000 cells.
-Each stream adds a generator and a reference queue, so the block has
-36 + ``STREAMS`` macros.
+The sizing parameter ``STREAMS`` (``llx_pkg``, range 3 to 10) was set once
+after trial synthesis to bring the synthesized count nearest 85,000 cells, and
+RTL freeze fixed it at 6. Each stream adds a generator and a reference queue,
+so the block has 36 + ``STREAMS`` macros, 42 as built.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
+     - Use
      - Size (um)
      - Area (um2)
      - Count
      - Total (um2)
    * - ``fakeram_256x128``
+     - replay data
      - 16.72 x 84.00
      - 1,404.5
      - 8
      - 11,235.8
    * - ``fakeram_256x64``
+     - replay framing, tag table
      - 16.72 x 42.00
      - 702.2
-     - 6
+     - 2 + 4
      - 4,213.4
    * - ``fakeram7_256x32``
+     - byte counts
      - 8.36 x 42.00
      - 351.1
      - 4
      - 1,404.5
    * - ``fakeregfile_128x64``
+     - reference queues
      - 8.36 x 33.60
      - 280.9
-     - 8
-     - 2,247.2
+     - 6
+     - 1,685.4
    * - ``fakeregfile_64x64``
+     - link FIFOs
      - 8.36 x 28.00
      - 234.1
      - 18
@@ -106,20 +112,47 @@ Each stream adds a generator and a reference queue, so the block has
    * - Total
      -
      -
-     - 44
-     - 23,314.4
+     -
+     - 42
+     - 22,752.6
 
 The outline is a rectangle 1.3 tall by 1 wide at 66% utilization, counting
-standard cells (tree and repair buffers included) and macros. With about
-14,000 um2 of cells the core needs (23,314 + 14,000) / 0.66 = 56,537 um2,
-which gives a width of sqrt(56,537 / 1.3) = 208.5 um and a height of 271 um.
-The first outline is 208 x 270 um (1,000 rows of 0.27 um), at 66.4%.
+standard cells (tree and repair buffers included) and macros. The first
+outline was derived before synthesis at the planned 8 streams (44 macros,
+23,314 um2). With about 14,000 um2 of cells the core needed
+(23,314 + 14,000) / 0.66 = 56,537 um2, a width of sqrt(56,537 / 1.3) =
+208.5 um and a height of 271 um, which gave a first outline of 208 x 270 um.
 
-The exact outline is fixed at RTL freeze from the project's measured area. That
-area must include the hold buffers at the macro inputs, which synthesis does
-not see (DR-20 in *Velourite-LLX design review*). At STREAMS 8 they add about
-880 um2, and the outline grows to about 211 x 274 um. All coordinates below are
-for the first outline.
+The frozen outline replaced it at RTL freeze and is the outline of every
+layout since. It comes from the measured area of the six-stream RTL:
+14,021 um2 of standard cells with their scan flops, 12% more for tree and
+repair buffers, and 22,753 um2 of macros. The allowance has to cover the hold
+buffers at the macro inputs, which synthesis does not see (DR-20 in
+*Velourite-LLX design review*). At 66% the core needs
+(14,021 x 1.12 + 22,753) / 0.66 = 58,267 um2, or 211.7 x 275.2 um. Rounded
+up to whole sites and rows and with a margin of 0.54 um on each side, the die
+is 212.814 x 276.480 um (1,020 rows of 3,921 sites, a core of 58,311.5 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Die (um)
+     - Die area (um2)
+     - Basis
+   * - first
+     - 208 x 270
+     - 56,160
+     - 8 streams, estimated cell area
+   * - frozen
+     - 212.814 x 276.480
+     - 58,838.8
+     - 6 streams, measured cell area at RTL freeze
+
+The north and east macro bands keep their distance from the north and east
+edges of the first outline, so they moved 6.48 um north and 4.81 um east. The
+other macros kept their first coordinates. All coordinates below are for the
+frozen outline.
 
 Floorplan
 ---------
@@ -137,34 +170,38 @@ script checks these rules and the overlaps.
      - Position
      - Contents
    * - North
-     - y 185 to 269
+     - y 191.5 to 275.5
      - replay data as two groups of four ``fakeram_256x128`` in back-to-back
-       pairs, x 6 to 91 and x 117 to 202, each with three 6.0 um channels.
-       Clock corridor at x 91 to 117 with the ``core_clk`` port at x 104
+       pairs, x 6.0 to 78.9 and x 133.9 to 206.8, each with three 6.0 um
+       channels. Clock corridor at x 84.9 to 127.9 with the ``core_clk`` port
+       at x 106.4
    * - East
-     - x 157.5 to 208, y 0 to 183
-     - link strip at x 198 to 208 for the ``lnk_clk`` port registers, then
-       three macro columns, each 8.36 um with a 5.14 um west channel.
-       Transmit FIFO (3 x 3) at y 97 to 183, receive FIFO (3 x 3) at y 2 to 88,
-       and the ``fifo`` tap in the 9 um seam between them
+     - x 162.3 to 212.8, y 0 to 183
+     - link strip at x 202.8 to 212.8 for the ``lnk_clk`` port registers,
+       then three macro columns at x 167.7, 181.1 and 194.5, each 8.36 um,
+       with 5.0 um channels between them. Transmit FIFO (3 x 3) at y 97.0 to
+       183.1, receive FIFO (3 x 3) at y 2.0 to 88.1, and the ``fifo`` tap in
+       the 8.9 um seam between them
    * - Framing
-     - x 131 to 153, y 97 to 182
-     - the two framing macros stacked, pins west, with a 5.28 um channel
+     - x 135.8 to 157.8, y 97.0 to 182.0
+     - the two framing macros stacked at x 141.1, pins west, with a 5.28 um
+       channel
    * - South
-     - x 10 to 157.5, y 2 to 44
+     - x 10.0 to 157.8, y 2.0 to 44.0
      - tag table and byte counts as four back-to-back pairs (one per bank)
-       with five channels of 9.4 um
+       with five channels of 9.5 um
    * - West-center
-     - x 10 to 37, y 46 to 184
-     - reference queues in two columns of four, pins east, channels of
-       5.14 um. The stack is 4 x 33.6 + 3 = 137.4 um in a 138 um band. At 9 or
-       10 streams a third column stands at x 37 to 51
+     - x 10.0 to 37.0, y 46.0 to 184.0
+     - reference queues, pins east, in a column of four at x 10.0 and a
+       column of two at x 23.5 (y 46.0 to 114.3), with a channel of 5.13 um.
+       The column of four is 4 x 33.6 + 3 x 1.1 = 137.7 um tall. The slots of
+       a third column at x 37.0 are used only at 9 or 10 streams
    * - West edge
-     - x 0 to 10, y 0 to 183
-     - host strip with the ``hst_clk`` port registers, host pins along y 10 to
-       180
+     - x 0 to 10.0, y 0 to 183
+     - host strip with the ``hst_clk`` port registers, host pins along
+       y 10.0 to 180.0
    * - Center
-     - x 37 to 157.5, y 46 to 184
+     - x 37.0 to 162.3, y 46.0 to 190.0
      - ``ctrl`` to the north-west, ``gen`` to the west, ``tx`` to the
        north-east and ``rx`` to the south-east
 
@@ -198,12 +235,14 @@ the north edge. Every edge has ample room:
    * - North
      - clocks, resets, scan
      - 57
-     - 208 um
-     - 4,333 / 3,250
+     - 212.8 um
+     - 4,433 / 3,325
 
 Even at one pin on every second track, one half of the east edge offers 895
-slots on M4 and 671 on M6 for its 578 pins. The link strip (1,830 um2) holds
-the 1,156 port registers, about 421 um2 of scan flops, plus their hold buffers.
+slots on M4 and 671 on M6 for its 578 pins. The pins as placed fill only
+part of each span (*Velourite-LLX integration*, Outline and pins). The link
+strip (1,830 um2) holds the 1,156 port registers, about 421 um2 of scan
+flops, plus their hold buffers.
 
 Signal routing uses M2 to M7. Power uses M1 and M2 rails, M5, M6 and M7
 straps, and M8 and M9 straps that carry the supply pins (see Power). The
@@ -225,19 +264,19 @@ Clocking
      - Drives
    * - ``core_clk``
      - 0.9009 ns
-     - north edge, x 104
+     - north edge, x 106.4
      - the five regional gates and the ungated branch
    * - ``lnk_clk``
      - 1.000 ns
-     - north edge, x 202 to 208
+     - north edge, x 204.8
      - link strip and the link ends of both link FIFOs
    * - ``hst_clk``
      - 2.000 ns
-     - north edge, x 0 to 6
+     - north edge, x 8.0
      - host strip, the host ends of the host FIFOs and the register port
    * - ``scan_clk``
      - 10.0 ns
-     - north edge
+     - north edge, x 102.4
      - all three trees in shift mode
 
 The functional clocks are asynchronous to each other. A clock mux
@@ -276,6 +315,33 @@ with the 5% late derate, so the ceiling before derate is 380 / 1.05 = 362 ps.
 The split leaves 18 ps. Tap arrivals must be within 20 ps of each other at each
 corner, and the skew over all ``core_clk`` flops and SRAMs must stay within
 60 ps, so the spread of each regional tree, gate included, gets about 40 ps.
+
+The routed trees meet these targets at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` figure at SS
+     - Target (ps)
+     - Run J (ps)
+     - Run H (ps)
+   * - insertion at every flop and SRAM, with the late derate
+     - at most 380
+     - 313.4
+     - 298.4
+   * - spread over all flops and SRAMs
+     - at most 60
+     - 25.4
+     - 28.9
+   * - spread of the tap arrivals
+     - at most 20
+     - 9.4
+     - 12.2
+
+Run J's figures are from the trunk report of the release 1.0 run, on the
+sign-off extraction of the final layout. Run H's are from the flow's report
+on the router's own extraction, which gives the trunk's wide wires less
+resistance.
 
 The ungated branch is balanced to the leaves, not to the taps. An enable flop
 at tap arrival (160 ps) would sit 185 ps from the leaves and break the 60 ps
@@ -687,15 +753,67 @@ Scan
 ----
 
 The block has full scan with 24 chains, stitched by location after global
-placement. Every flop except the reset synchronizers is on a chain. Chains keep
-to one clock domain (core, ``lnk_clk`` or ``hst_clk``), and the chains are
-shared out between the domains in proportion to their flop counts, with at
-least one each. No chain ends on a synchronizer's first stage. The RTL declares
-``scan_in[23:0]`` and ``scan_out[23:0]`` and ties ``scan_out`` low, and the
-sign-off configuration lists the flow's scan insertion under ``[[inserted]]``.
-In shift mode (``scan_mode`` and ``scan_en`` 1) ``scan_clk`` drives all three
-trees through the clock muxes and every regional gate is open. Scan ports have
-a 2.0 ns budget in shift.
+placement. Every flop except the reset synchronizers and the spare flops is on
+a chain. Chains keep to one clock domain (core, ``lnk_clk`` or ``hst_clk``),
+and the chains are shared out between the domains in proportion to their flop
+counts, with at least one each. In run J this gave 21 core chains, two
+``lnk_clk`` chains and one ``hst_clk`` chain. No chain ends on a
+synchronizer's first stage. The RTL declares ``scan_in[23:0]`` and
+``scan_out[23:0]`` and ties ``scan_out`` low, and the sign-off configuration
+lists the flow's scan insertion under ``[[inserted]]``. The flow gates each
+``scan_out`` with ``scan_mode``, so that no output is unknown after reset in
+functional use. In shift mode (``scan_mode`` and ``scan_en`` 1) ``scan_clk``
+drives all three trees through the clock muxes and every regional gate is
+open. Scan ports have a 2.0 ns budget in shift.
+
+Spare cells
+-----------
+
+Spare cells are placed after global placement so that a later fix can be
+made in metal only. Each group holds ten cells: two ``INVx2``, two
+``NAND2x1``, two ``NOR2x1``, one ``AOI22xp5``, one ``OAI22xp5``, one
+``DFFHQNx1`` flop and a ``TIELOx1`` cell of its own that holds every input of
+the group low, except the flop's clock. The flop takes the gated clock of its
+region, so a change that uses it needs no new clock wiring. It stays off the
+scan chains.
+
+The groups add about 1% to the logic cells and are shared out between the
+five regions by flop count, with at least 8 groups in every region so that a
+small region still has a group near each part of it. Within a region the
+bounding box of its flops is cut into a grid that is refined until enough grid
+cells hold flops, and a group is placed at the mean location of the flops in
+each of the fullest grid cells. The groups thus follow the region's own shape
+and not its bounding box. The gates, the tie cells and their nets are marked
+``dont_touch``, so no repair removes or resizes them. The flops are left
+free, because the tree builder must connect them to the regional trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Flops
+     - Groups (run J)
+   * - ``gen``
+     - 3,958
+     - 20
+   * - ``tx``
+     - 6,381
+     - 31
+   * - ``rx``
+     - 5,442
+     - 27
+   * - ``fifo``
+     - 595
+     - 8
+   * - ``ctrl``
+     - 1,669
+     - 8
+   * - Total
+     - 18,045
+     - 94 (940 cells)
+
+The 1% share gives 89 groups for the 88,821 logic cells of run J. The floor of
+8 groups raises ``fifo`` from its share of 3, which adds five groups.
 
 Power
 -----
@@ -708,43 +826,79 @@ every 2.4 um over each macro, which pick up its M4 supply bars. A first grid
 with half as many M6 and M7 straps and 1.6 um M8 and M9 straps every 32 um
 dropped 9.6% on VDD and 11.2% on VSS at sign-off, most of it in the M6 straps
 and the M5 to M6 and M6 to M7 vias beside the link FIFOs (First routed layouts,
-run G). The SRAM power used for the drop analysis is:
+run G). The SRAM power used for the drop analysis, at six streams, is:
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
+     - Use
      - Power (mW)
      - Count
      - Total (mW)
    * - ``fakeram_256x128``
+     - replay data
      - 4.0
      - 8
      - 32.0
    * - ``fakeram_256x64``
+     - replay framing
      - 2.5
-     - 6
-     - 15.0
+     - 2
+     - 5.0
+   * - ``fakeram_256x64``
+     - tag table
+     - 2.5
+     - 4
+     - 10.0
    * - ``fakeram7_256x32``
+     - byte counts
      - 1.8
      - 4
      - 7.2
    * - ``fakeregfile_128x64``
+     - reference queues
      - 1.8
-     - 8
-     - 14.4
+     - 6
+     - 10.8
    * - ``fakeregfile_64x64``
+     - link FIFOs
      - 1.5
      - 18
      - 27.0
    * - Total
      -
-     - 44
-     - 95.6
+     -
+     - 42
+     - 92.0
 
-The north band carries a third of it (32 mW) and the east band 27 mW. Cell
-power comes from the activity of the sustained workload run. The macros have
-only a typical model, so every figure that rests on them is an estimate.
+The north band carries about a third of it (32 mW) and the east band 27 mW.
+Cell power comes from the activity of the sustained workload run. The macros
+have only a typical model, so every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+   * - total power, workload activity (estimate)
+     -
+     - 315.3 mW
+     - run J, release 1.0 sign-off
+   * - static IR drop on VDD
+     - at most 3%
+     - 1.54% (10.8 mV)
+     - run J, release 1.0 sign-off
+   * - static IR drop on VSS
+     - at most 3%
+     - 1.61% (11.3 mV)
+     - run J, release 1.0 sign-off
+
+The drop is measured from the block's M9 supply pins with ideal supplies at
+those pins. The 3% is shared with the chip grid above the block
+(*Velourite-LLX integration*, Power).
 
 Throughput figures
 ------------------
@@ -766,9 +920,4 @@ Status
 
 RTL freeze is declared at six streams. From then on an RTL change needs a
 reason from a report, a review or a failing test. The outline was fixed at
-freeze from the measured area of that RTL: 14,021 um2 of standard cells with
-scan flops, 12% more for tree and repair buffers, and 22,753 um2 of macros,
-at 66% of the core and 1.3 tall by 1 wide, give a core of 58,267 um2 and a
-die of 212.814 x 276.480 um (1,020 rows of 3,921 sites). The macro bands keep
-the coordinates of the first outline; the north and east bands move with
-their edges.
+freeze at 212.814 x 276.480 um (Sizing and outline).
