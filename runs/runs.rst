@@ -4,7 +4,8 @@ Runs
 Each row is one run that decided something. Slacks are at SS in ``func``
 mode with the specification's derates and uncertainty; hold is the worst at
 FF unless the row says otherwise. Placement rows have ideal clocks and
-estimated wires.
+estimated wires. From run J on, routed slacks are the flow's timing on the
+sign-off extraction of the final DEF (Closure, Hold margin).
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +109,12 @@ estimated wires.
      - 0
      - 212.8 x 276.5 die
      - First routed layouts; Sign-off excerpts
+   * - J: spare cells, ECOs on sign-off's extraction; release 1.0
+     - GDS
+     - +58.5
+     - 0
+     - +9.3 (``shift`` +5.7)
+     - 174 edges, free tracks
+     - 0
+     - 212.8 x 276.5 die, 66.44% utilization
+     - Closure; Sign-off excerpts

@@ -215,3 +215,102 @@ Its figures:
    exceptions=24
    excepted_endpoints=794
    max_delays_ns=0.8
+
+Release 1.0
+-----------
+
+``make signoff`` from a clean checkout of commit c56f264, with an empty home
+folder, on pinned cores: the flow rebuilt run J (the final DEF equals that of
+the working build of run J), then ``signoff run signoff/velourite_llx.toml
+--release -j 10`` ran every check at the release bars in 69 minutes, and
+the project's checks, the hand-off SDC comparison and the hand-off followed.
+The lines as printed, notes left out:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 84 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 115 s
+   PASS  design       14 of 14 items passed, 138 s
+   PASS  bench        18 of 18 items passed, 211 s
+   PASS  placement    4 of 4 items passed, 219 s
+   PASS  coverage     3 of 3 items passed, 274 s
+   PASS  crossings    8 of 8 items passed, 414 s
+   PASS  equiv        6 of 6 items passed, 459 s
+   PASS  lvs          7 of 7 items passed, 946 s
+   PASS  grid         7 of 7 items passed, 1329 s
+   PASS  rtl          7 of 7 items passed, 1341 s
+   PASS  electrical   13 of 13 items passed, 1469 s
+   PASS  parasitics   3 of 3 items passed, 1475 s
+   PASS  slack        45 of 45 items passed, 1481 s
+   PASS  corners      11 of 11 items passed, 1481 s
+   PASS  power        6 of 6 items passed, 1528 s
+   PASS  gatesim      24 of 24 items passed, 1542 s
+   PASS  macros       23 of 23 items passed, 1994 s
+   PASS  ir           2 of 2 items passed, 2018 s
+   PASS  drc          3 of 3 items passed, 2208 s
+   PASS  mutants      2 of 2 items passed, 2238 s
+   PASS  routing      6 of 6 items passed, 2531 s
+   PASS  exceptions   3 of 3 items passed, 4041 s
+   PASS  clocks       13 of 13 items passed, 4041 s
+   PASS  constrained  19 of 19 items passed, 4042 s
+   PASS  sdc          25 of 25 items passed, 4043 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS velourite_llx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS: clock_report
+   PASS: enable_report
+   PASS: cells report
+   PASS: scan chains, table in build/checks/scan/scan_chains.svh
+   PASS: scan shift, 24 chains
+
+Figures of the run: setup_slack_ns 0.059089, hold_slack_ns 0.005555,
+power_mw 315.31, cell_area_um2 15991, die_area_um2 58839, wire_length_um
+923,530, synth_cells 84883. The record check held them within 2% of
+``runs/signoff.csv``, which is left as the final run of run H wrote it.
+
+Worst slacks by mode and corner, read from the run's timing facts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Worst hold endpoint
+   * - ``func``, SS
+     - +59.1
+     - +32.1
+     - ``u_rx_fifo.out_data[211]`` (scan input)
+   * - ``func``, TT
+     - +282.7
+     - +17.8
+     - ``u_rx.u_check.data_3[249]`` (scan input)
+   * - ``func``, FF
+     - +332.3
+     - +9.3
+     - ``u_rx_fifo.g_link_write.input_data[149]`` (scan input)
+   * - ``shift``, SS
+     - +7,514.2
+     - +20.9
+     - ``u_rx_fifo.g_link_write.input_data[561]``
+   * - ``shift``, TT
+     - +7,638.9
+     - +8.2
+     - ``u_rx_fifo.g_link_write.input_data[561]``
+   * - ``shift``, FF
+     - +7,698.2
+     - +5.6
+     - ``u_rx_fifo.g_link_write.input_data[237]``
+
+IR drop 1.54% on VDD (10.8 mV) and 1.61% on VSS (11.3 mV). DRC ran on 124 of
+the 616 windows of this draw; further draws are in Closure, DRC coverage.
+The project's checks in the same run: trunk and enable reports pass at SS and
+FF in both modes, utilization 66.44% and SLVT 2.14%, 24 chains traced and
+shifted, no unknown control output, and the hand-off SDC within its bounds in
+every mode and corner.
