@@ -157,3 +157,60 @@ end-of-line spacing to the macro's supply bars) on the nets that its hold
 buffers changed. The scan-shift ECO's route, which follows, clears them, and
 the final database has 0. Nothing in the flow requires that order, so a change
 to the ECOs must be checked for it.
+
+DRC coverage
+------------
+
+The DRC check samples the die in windows of 10 um, 124 of the 616 in each
+draw, and ``--seed`` draws others. Besides the release run's own draw, the
+check ran alone on run J's GDS (the same final DEF) with seeds 1 to 6, each
+with its own output folder (``signoff run signoff/velourite_llx.toml -D
+layout=build/next --only drc --seed N``). Every draw passed with no marker
+outside the rules that stock blocks break too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Result
+     - Stock markers (not judged)
+   * - release run
+     - 124
+     - pass
+     - 132,678
+   * - seed 1
+     - 124
+     - pass
+     - 129,704
+   * - seed 2
+     - 124
+     - pass
+     - 129,856
+   * - seed 3
+     - 124
+     - pass
+     - 131,172
+   * - seed 4
+     - 124
+     - pass
+     - 131,630
+   * - seed 5
+     - 124
+     - pass
+     - 130,516
+   * - seed 6
+     - 124
+     - pass
+     - 131,081
+
+The windows of different draws overlap. Each window was placed on the 10 um
+grid by the centre of the shapes that its clip holds on four metal and via
+layers, and the draws together cover about 324 of the 616 windows
+(53%). The count is approximate, since a few windows of one draw fell
+on the same grid cell (119 to 123 distinct of 124 in each). The draws are not
+uniform over the die, so each further seed adds fewer new windows than a
+uniform draw would; seven draws of 124 would cover 79% if they were. This is
+just over half of the die, not well over half: more seeds are needed for
+that. The other 292 windows were not
+checked in any draw.
