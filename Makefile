@@ -36,6 +36,7 @@ ci:
 	signoff lock
 	python3 scripts/design_json.py --check
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function
+	$(MAKE) -f tb/bench.mk bench_power_on
 	$(MAKE) place
 	signoff run $(CONFIG) --early $(BUILD_DIR)/placed.def --out $(CI_DIR)/early
 	$(MAKE) check_floorplan check_floorplan_selftest
@@ -57,6 +58,7 @@ flow-gate-selftest:
 # project's own checks and the hand-off
 signoff: final views
 	signoff run $(CONFIG) --release -j 10 --out build/signoff/velourite_llx
+	$(MAKE) -f tb/bench.mk bench_power_on
 	$(MAKE) checks
 	$(MAKE) -j 4 handoff_sdc_check TOOL_THREADS=2
 	$(MAKE) handoff

@@ -712,6 +712,17 @@ The core end waits until it has seen that release, and the port opens only when
 the core end's release has come back to the port's domain. Both ends of a FIFO
 are therefore running before the first transfer.
 
+Resets that the ports cannot show. Three parts of the scheme above have no
+effect at the ports in any timing, so no testbench can find them missing. The
+wait for the core end's release is a margin: until the core end leaves reset
+its pointers stay at zero, where the link end also restarted, so a beat that
+the link end takes early waits in the FIFO and the transmit side stays empty.
+The resets of the FIFO pointer synchronizers and of ``served_q`` in the
+register port repeat what they already get from the other side, because every
+reset that clears them holds the pointer or the synchronized request that they
+sample at zero for far longer than two edges before the release. The port
+enable masks ``hst_reg_ack`` in the few edges that ``served_q`` lags.
+
 Transfers in flight. A reset drops what is in flight in the logic it clears.
 When ``hst_rst_n`` falls during a register write, the write takes effect if the
 request had reached the core, and the host cannot tell which, so a testbench
@@ -747,7 +758,11 @@ Resets section of *Velourite-LLX interface* leaves 13 cycles of margin.
 
 Power-up. All three resets must be asserted together at power-up. The
 link-started flag is cleared only by ``lnk_rst_n``, so without it the flag
-starts at a random value and ``LINK_HELD`` can come up 1 (DR-24).
+starts at a random value and ``LINK_HELD`` can come up 1 (DR-24). The FIFO end
+resets are plain flops, which hold their power-up value until the first edge
+of their clock, so the FIFO and register port assertions start at the second
+edge. The port masks fall with the resets themselves and hold every port
+handshake at 0 from the first edge.
 
 Scan
 ----

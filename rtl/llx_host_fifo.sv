@@ -215,19 +215,14 @@ module llx_host_fifo
   end
 
   // The core end clears first in a core reset, so the host end is checked
-  // only while its port is enabled.
-  always_ff @(posedge write_clk) begin
-    if (!write_reset && (CORE_WRITES || port_enable) && push) begin
-      assert (write_gray != full_gray(read_gray_synced))
-        else $error("llx_host_fifo: write while full");
-    end
-  end
+  // only while its port is enabled. Checks start at the second edge, because
+  // the core end's reset flop holds its power-up value until the first.
+  assert property (@(posedge write_clk) 1'b1
+    |=> write_reset || !(CORE_WRITES || port_enable) || !push || write_gray != full_gray(read_gray_synced))
+    else $error("llx_host_fifo: write while full");
 
-  always_ff @(posedge read_clk) begin
-    if (!read_reset && (!CORE_WRITES || port_enable) && read_enable) begin
-      assert (read_gray != write_gray_synced)
-        else $error("llx_host_fifo: read while empty");
-    end
-  end
+  assert property (@(posedge read_clk) 1'b1
+    |=> read_reset || !(!CORE_WRITES || port_enable) || !read_enable || read_gray != write_gray_synced)
+    else $error("llx_host_fifo: read while empty");
 
 endmodule

@@ -145,13 +145,11 @@ module llx_link_fifo
     assign macro_write_data = write_data;
     assign core_not_empty = not_empty_q;
 
-    // check against the synchronized view
-    always_ff @(posedge write_clk) begin
-      if (!write_reset && push) begin
-        assert (write_gray != full_gray(read_gray_synced))
-          else $error("llx_link_fifo: write while full");
-      end
-    end
+    // Check against the synchronized view from the second edge on, because
+    // the reset flop holds its power-up value until the first.
+    assert property (@(posedge write_clk) 1'b1
+      |=> write_reset || !push || write_gray != full_gray(read_gray_synced))
+      else $error("llx_link_fifo: write while full");
   end else begin : g_link_write
     logic                    ready_q;
     logic                    input_valid;

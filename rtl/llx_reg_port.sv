@@ -122,11 +122,10 @@ module llx_reg_port (
   // One service for each request. A host reset can withdraw the request a
   // cycle before the core end's reset arrives, while the access it started
   // still completes, so a request pending one cycle earlier also counts.
-  always_ff @(posedge core_free_clk) begin
-    if (!core_free_reset && reg_done) begin
-      assert (!served_q && (request_synced || $past(reg_pending)))
-        else $error("llx_reg_port: reg_done without a pending request");
-    end
-  end
+  // Checks start at the second edge, because the reset flop holds its
+  // power-up value until the first.
+  assert property (@(posedge core_free_clk) 1'b1
+    |=> core_free_reset || !reg_done || (!served_q && (request_synced || $past(reg_pending))))
+    else $error("llx_reg_port: reg_done without a pending request");
 
 endmodule

@@ -100,3 +100,12 @@ scheme = "qualified"
 from = ["u_up_fifo.storage", "u_dn_fifo.storage", "u_reg_port.core_read_data_q", "u_reg_port.write_q", "u_reg_port.address_q", "u_reg_port.write_data_q"]
 to = ["u_up_fifo.out_data", "u_dn_fifo.out_data", "u_reg_port.host_read_data_q", "u_ctrl.access_write_q", "u_ctrl.access_word_q", "u_ctrl.access_data_q"]
 reason = "host FIFO words and register port words are held while the synchronized pointer or handshake flag that enables their capture crosses"
+
+# seeded reset faults that the resets run catches
+[[fault]]
+patch = "tests/faults/link_port_core_unmasked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/link_started_core_reset.patch"
+fails = "bench"
