@@ -293,8 +293,8 @@ set_dont_touch [get_cells u_trunk_free]
 # The host and link trees are shallower than the trunk and its regional trees,
 # so their flops would clock about 85 ps early, which breaks hold on the
 # functional paths between domains and the port window. Pads on the scan_clk
-# input of their muxes delay them in shift mode only. The means match; what
-# one leaf misses against another is left to the hold repair of the ECO,
+# input of their muxes delay them in shift mode only, up to the core trees;
+# what one leaf misses against another is left to the hold repair of the ECO,
 # which times both modes. A probe clock on
 # scan_clk gives the arrival at each mux's scan input; the arrival below each
 # mux is the same in both modes.
@@ -315,37 +315,59 @@ proc shift_tree_mean {mux} {
 }
 set shift_target [shift_tree_mean core]
 puts [format "cts: shift-mode core trees %.1f ps" $shift_target]
-# Paths run both ways between the domains, so the trees are matched as
-# closely as the pads allow: pads go in until the tree is as late as the
-# core trees, and the last one then takes the size that comes nearest.
+# Pad each tree up to the core trees, never past them
+# In shift mode every port counts from the mean of all scan_clk registers,
+# which the core trees set. Their trunk reads up to 19 ps faster on the drawn
+# wire width than on the sign-off extraction, while these trees have no trunk,
+# so a tree later than the core trees misses hold at its inputs on the drawn
+# reading. A pad that would pass the core trees takes the slowest size that
+# stays short of them, or goes again if none does, and the earlier pads then
+# take the slowest sizes that stay short.
+proc fit_shift_pad {mux pad_name} {
+  set pad [sta::sta_to_db_inst [get_cells $pad_name]]
+  set best ""
+  set best_mean -1e9
+  foreach size $::shift_pad_sizes {
+    $pad swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set mean [shift_tree_mean $mux]
+    if {$mean <= $::shift_target && $mean > $best_mean} {
+      set best_mean $mean
+      set best $size
+    }
+  }
+  if {$best eq ""} {
+    $pad swapMaster [[ord::get_db] findMaster $::pad_cell]
+    return 0
+  }
+  $pad swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+  return 1
+}
 foreach mux {lnk hst} {
   set mux_cell [get_cells u_${mux}_clock_mux.u_mux]
+  set pads {}
   for {set pad 0} {$pad < 10} {incr pad} {
-    if {$shift_target - [shift_tree_mean $mux] < 0.0} {
-      break
-    }
     set buffer [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins u_${mux}_clock_mux.u_mux/B1] \
       -location [cell_location $mux_cell] -buffer_name u_shift_pad_${mux}_$pad -net_name shift_pad_${mux}_$pad]
     name_buffer $buffer u_shift_pad_${mux}_$pad
     estimate_parasitics -placement
-  }
-  if {$pad > 0} {
-    set last [sta::sta_to_db_inst [get_cells u_shift_pad_${mux}_[expr {$pad - 1}]]]
-    set best [[$last getMaster] getName]
-    set best_error 1e9
-    foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} {
-      $last swapMaster [[ord::get_db] findMaster $size]
-      estimate_parasitics -placement
-      set error [expr {abs([shift_tree_mean $mux] - $shift_target)}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best $size
-      }
+    if {[shift_tree_mean $mux] <= $shift_target} {
+      lappend pads u_shift_pad_${mux}_$pad
+      continue
     }
-    $last swapMaster [[ord::get_db] findMaster $best]
-    estimate_parasitics -placement
+    if {[fit_shift_pad $mux u_shift_pad_${mux}_$pad]} {
+      lappend pads u_shift_pad_${mux}_$pad
+    } else {
+      remove_buffers [get_cells u_shift_pad_${mux}_$pad]
+      estimate_parasitics -placement
+    }
+    break
   }
-  puts [format "cts: shift-mode %s tree %.1f ps after %d pads" $mux [shift_tree_mean $mux] $pad]
+  foreach pad_name [lreverse $pads] {
+    fit_shift_pad $mux $pad_name
+  }
+  puts [format "cts: shift-mode %s tree %.1f ps after %d pads" $mux [shift_tree_mean $mux] [llength $pads]]
 }
 set_dont_touch [get_cells -quiet u_shift_pad_*]
 delete_clock [get_clocks shift_probe]

@@ -1,26 +1,29 @@
 # Velourite-LLX routed ECO
 
+# Time the routed database on both readings of its wires
+# The constraints follow the parasitics, so that the port budgets count
+# from the same register as at sign-off.
+set readings {signoff drawn}
 source flow/open_corners.tcl
-puts "load: $build_dir/detail_route.odb"
-read_db $build_dir/detail_route.odb
-set_wire_values
+load_routed_stage detail_route $func_sdc $build_dir/detail_route_def.spef $build_dir/detail_route.spef
 
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_dont_use $dont_use_cells
+
+# Free the delay cells for hold repair
+# The platform's *xp* pattern bars them with the weak logic cells, yet they
+# give more delay for their area than any buffer, and the outline has little
+# room left for hold repair.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Time the routed database on the sign-off extraction
-# The constraints follow the parasitics, so that the port budgets count
-# from the same register as at sign-off.
-read_spef $build_dir/detail_route_def.spef
-set ::clock_tree_built 1
-read_sdc $func_sdc
-read_spef $build_dir/detail_route_def.spef
-set setup_before [worst_slack -max]
+set setup_before [reading_slack max signoff]
 set hold_before [worst_slack -min]
-puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
-report_tns
+set drawn_setup_before [reading_slack max drawn]
+puts [format "eco: before, setup %.1f ps on the sign-off reading, %.1f ps drawn, hold %.1f ps" \
+  $setup_before $drawn_setup_before $hold_before]
+report_corner_slacks "eco before"
 
 # Find the ports that meet logic directly
 # Sign-off wants a buffer or an inverter on every switching port. Hold and
@@ -49,16 +52,16 @@ foreach port [get_ports *] {
 puts "eco: [llength $bare_ports] ports meet logic directly"
 
 # Repair the last misses in place
-# The timing above reads sign-off's own extraction, so hold keeps only 6 ps
-# in hand for the 5 ps that sign-off must find, since each ps of margin costs
-# about a thousand buffers here. Setup is held at 57 ps, 1 ps above the
-# last signed-off figure. The edits stay inside an incremental global route,
-# so the router takes up only the nets that they touched. A database that
-# meets both and has no bare port passes through unchanged, since each
-# reroute can disturb clean wires.
+# Hold keeps 6 ps in hand on both readings for the 5 ps that sign-off must
+# find, since each ps of margin costs about a thousand buffers here. Setup is
+# held at 57 ps on the sign-off reading, 1 ps above the last signed-off
+# figure, and above zero on the drawn one. The edits stay inside an
+# incremental global route, so the router takes up only the nets that they
+# touched. A database that meets all of these and has no bare port passes
+# through unchanged, since each reroute can disturb clean wires.
 set hold_target 6.0
 set setup_target 57.0
-if {$setup_before < $setup_target || $hold_before < $hold_target || [llength $bare_ports] > 0} {
+if {$setup_before < $setup_target || $drawn_setup_before < 0.0 || $hold_before < $hold_target || [llength $bare_ports] > 0} {
   global_route -start_incremental
 
   # Buffer the bare ports at their pins and keep the buffers
@@ -76,7 +79,7 @@ if {$setup_before < $setup_target || $hold_before < $hold_target || [llength $ba
   }
 
   repair_design
-  if {$setup_before < $setup_target} {
+  if {$setup_before < $setup_target || $drawn_setup_before < 0.0} {
     repair_timing -setup -setup_margin $setup_target -skip_last_gasp
   }
   repair_timing -hold -hold_margin $hold_target
@@ -92,20 +95,21 @@ if {$setup_before < $setup_target || $hold_before < $hold_target || [llength $ba
   drt::check_drc -output_file $report_dir/eco_drc.rpt
 }
 
-set drc_count [count_violations $report_dir/eco_drc.rpt]
+set drc_count [clear_violations eco $report_dir/eco_drc.rpt]
 puts "eco: $drc_count router violations"
 
 save_stage eco
 
 # Time again on the router's extraction
-# This is a quick look only. The next stage times this database on the
-# sign-off extraction of its DEF.
+# This is a quick look only. The next stage times this database on both
+# readings, the sign-off one from its DEF.
 extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
 write_spef $build_dir/eco.spef
-read_spef $build_dir/eco.spef
+foreach corner $corners {
+  read_spef -corner ${corner}_drawn $build_dir/eco.spef
+}
 puts [format "eco: after, on the router's extraction, setup %.1f ps, hold %.1f ps (before %.1f, %.1f)" \
-  [worst_slack -max] [worst_slack -min] $setup_before $hold_before]
-report_tns
+  [reading_slack max drawn] [reading_slack min drawn] $drawn_setup_before $hold_before]
 report_corner_slacks eco
 report_clock_structure $report_dir/eco_clocks.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $report_dir/eco_setup.rpt

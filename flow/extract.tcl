@@ -1,10 +1,12 @@
 # Velourite-LLX extraction from the DEF
 
 # Sign-off extracts the layout in OpenROAD from the DEF, with the kit's via
-# resistances on the cut layers. That reading gives the wide trunk wires up to
-# five times the resistance that the router's own extraction gives them, which
-# delays the ctrl tap by 15 ps at FF. The ECOs and the final timing read this
-# extraction, so that they repair what sign-off sees.
+# resistances on the cut layers. That extraction reads every wire at its
+# layer's default width, so the trunk's 0.16 um wires get up to three times
+# the resistance and half the capacitance that the router's extraction gives
+# them at their drawn width, and the taps arrive up to 19 ps later at FF. The
+# ECOs time both extractions, and the project checks time the final layout on
+# each.
 source flow/config.tcl
 set def_file $::env(EXTRACT_DEF)
 set spef_file $::env(EXTRACT_SPEF)

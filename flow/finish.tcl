@@ -34,14 +34,16 @@ save_stage final
 write_verilog $build_dir/final.v
 puts "finish: netlist in $build_dir/final.v"
 
-# Extract and time at both corners
+# Extract at the drawn width and time at both corners
+# This is the router's reading of the wires. Sign-off's reading is extracted
+# from the final DEF after this stage, and the project checks time both.
 extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
-write_spef $build_dir/finish.spef
-read_spef $build_dir/finish.spef
+write_spef $build_dir/final_drawn.spef
+read_spef $build_dir/final_drawn.spef
 set ::clock_tree_built 1
 read_sdc $func_sdc
-read_spef $build_dir/finish.spef
-puts "finish: extracted"
+read_spef $build_dir/final_drawn.spef
+puts "finish: extracted at the drawn width"
 report_tns
 report_wns
 report_worst_slack -max

@@ -9,8 +9,23 @@ set corners {slow fast}
 if {[info exists ::env(CORNERS)]} {
   set corners $::env(CORNERS)
 }
-define_corners {*}$corners
-puts "load: corners $corners"
+
+# Time the routed wires on two readings where a stage asks for both
+# Sign-off extracts the DEF at each layer's default width, so it reads the
+# trunk's wide wires as narrow ones; the router's own extraction takes the
+# drawn width. A stage that sets readings to {signoff drawn} gets a second
+# corner of each kind, named CORNER_drawn, for the router's extraction.
+if {![info exists readings]} {
+  set readings {signoff}
+}
+set timing_corners {}
+foreach corner $corners {
+  foreach reading $readings {
+    lappend timing_corners [expr {$reading eq "signoff" ? $corner : "${corner}_$reading"}]
+  }
+}
+define_corners {*}$timing_corners
+puts "load: corners $timing_corners"
 
 # Read the technology, cells and macros
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -25,8 +40,8 @@ foreach macro $macro_masters {
 # The macros have a typical view only, so the same file serves both corners.
 set lib_dir $platform_dir/lib/NLDM
 set corner_code [dict create slow SS fast FF]
-foreach corner $corners {
-  set code [dict get $corner_code $corner]
+foreach corner $timing_corners {
+  set code [dict get $corner_code [lindex [split $corner _] 0]]
   foreach vt {LVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
@@ -45,6 +60,9 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # Scan flops, clock gates and latches come only from the netlist, and
 # DFFHQx4 has no scan twin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DHL* DLL*}
+
+# Sizes for the shift-mode pads of the link and host trees, slowest first
+set shift_pad_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 
 # Route clock nets that reach no register on M6 and M7
 # That covers the trunk and the upper levels of each tree, and the estimates
@@ -77,14 +95,102 @@ proc save_stage {name} {
 # so the constraints are read only once the wires are annotated, in the
 # order that sign-off reads them. Read before the parasitics, they chose a
 # register up to 14 ps away from the mean of the extracted tree.
-proc load_routed_stage {name sdc spef} {
-  puts "load: $::build_dir/$name.odb on $spef"
+proc load_routed_stage {name sdc spef {drawn_spef ""}} {
+  puts "load: $::build_dir/$name.odb on $spef $drawn_spef"
   read_db $::build_dir/$name.odb
   set_wire_values
-  read_spef $spef
+  read_readings $spef $drawn_spef
   set ::clock_tree_built 1
   read_sdc $sdc
+  read_readings $spef $drawn_spef
+}
+
+# Annotate the sign-off extraction, and the router's on the drawn corners
+proc read_readings {spef {drawn_spef ""}} {
   read_spef $spef
+  if {$drawn_spef ne ""} {
+    foreach corner $::corners {
+      read_spef -corner ${corner}_drawn $drawn_spef
+    }
+  }
+}
+
+# Worst slack over the corners of one reading
+proc reading_slack {side reading} {
+  set worst 1e30
+  foreach corner $::corners {
+    set name [expr {$reading eq "signoff" ? $corner : "${corner}_$reading"}]
+    set worst [expr {min($worst, [worst_slack -$side -corner $name])}]
+  }
+  return $worst
+}
+
+# Reroute the nets that the router's own violations name
+# An incremental route can leave a few violations where a net meets a pin
+# on the east edge of a reference-queue macro, beside a supply strap.
+# Rerouting those nets from fresh guides clears most of them, and a further
+# pass of the router over what is left clears more. Where that is not
+# enough, every net of the macro named in a violation is rerouted too, so
+# that the router can reorder the wires at its pins. Each stage ends clean or
+# says how many are left.
+proc clear_violations {stage report} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 4} {incr round} {
+    set count [count_violations $report]
+    if {$count == 0} {
+      break
+    }
+    if {$round % 2 == 0} {
+      puts "$stage: routing again over $count router violations, round $round"
+      detailed_route -output_drc $report \
+        -bottom_routing_layer M2 -top_routing_layer M7 \
+        -droute_end_iter 64 -verbose 1
+      continue
+    }
+    set names {}
+    set instances {}
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "srcs:*" [string trim $line]]} {
+        foreach source [lrange [string trim $line] 1 end] {
+          if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+            lappend names [string map {\\ ""} $name]
+          } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+            lappend instances [string map {\\ ""} $name]
+          }
+        }
+      }
+    }
+    close $channel
+    if {$round > 2} {
+      foreach name [lsort -unique $instances] {
+        set instance [$block findInst $name]
+        if {$instance eq "NULL"} {
+          continue
+        }
+        foreach term [$instance getITerms] {
+          set net [$term getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend names [$net getName]
+          }
+        }
+      }
+    }
+    set names [lsort -unique $names]
+    puts "$stage: rerouting [llength $names] nets of $count router violations, round $round"
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report \
+      -bottom_routing_layer M2 -top_routing_layer M7 \
+      -droute_end_iter 64 -verbose 1
+  }
+  count_violations $report
 }
 
 # Re-read the constraints behind a built tree
@@ -97,7 +203,7 @@ proc read_constraints_after_tree {} {
 
 # Print the worst slacks of each corner
 proc report_corner_slacks {stage} {
-  foreach corner $::corners {
+  foreach corner $::timing_corners {
     puts [format "%s: %-4s setup %8.1f ps, hold %6.1f ps, setup tns %.1f ps" $stage $corner \
       [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] [total_negative_slack -max -corner $corner]]
   }
