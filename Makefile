@@ -42,7 +42,7 @@ ci:
 	$(MAKE) check_floorplan check_floorplan_selftest
 	$(MAKE) final
 	$(MAKE) equivalence
-	python3 scripts/flow_gate.py $(BUILD_DIR)/logs/finish.log signoff/pending
+	python3 scripts/flow_gate.py $(BUILD_DIR)/logs signoff/pending
 	$(MAKE) flow-gate-selftest checks-selftest
 	$(MAKE) checks
 	$(MAKE) -j 4 handoff_sdc_check TOOL_THREADS=2
@@ -50,9 +50,10 @@ ci:
 
 # Show the flow gate failing on bad logs
 flow-gate-selftest:
-	! python3 scripts/flow_gate.py tests/cases/flow_gate/violations.log tests/cases/flow_gate/empty_pending
-	! python3 scripts/flow_gate.py tests/cases/flow_gate/truncated.log tests/cases/flow_gate/empty_pending
-	@echo "flow gate self-test: 2 passed, 0 failed"
+	! python3 scripts/flow_gate.py tests/cases/flow_gate/violations tests/cases/flow_gate/empty_pending
+	! python3 scripts/flow_gate.py tests/cases/flow_gate/truncated tests/cases/flow_gate/empty_pending
+	python3 scripts/flow_gate.py tests/cases/flow_gate/clean tests/cases/flow_gate/empty_pending
+	@echo "flow gate self-test: 3 passed, 0 failed"
 
 # Whole sign-off from a clean checkout, at the release bars, with the
 # project's own checks and the hand-off

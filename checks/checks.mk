@@ -8,6 +8,7 @@ CHECK_BUILD ?= build/checks
 CHECK_DESIGN ?= build/velourite_llx
 LAYOUT_DEF ?= $(CHECK_DESIGN)/final/velourite_llx.def
 LAYOUT_SPEF ?=
+DRAWN_SPEF ?= $(CHECK_DESIGN)/final_drawn.spef
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 CHECK_MODES ?= func shift
@@ -18,9 +19,9 @@ SCAN_NETLIST ?= $(FINAL_NETLIST)
 XCHECK_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(SYNTH_NETLIST))
 CHECK_MACRO_MODELS ?= $(sort $(wildcard macros/*.v))
 
-.PHONY: checks clock-report enable-report cells-report scan-shift xcheck checks-selftest
+.PHONY: checks clock-report enable-report drawn-timing cells-report scan-shift xcheck checks-selftest
 
-checks: clock-report enable-report cells-report scan-shift xcheck
+checks: clock-report enable-report drawn-timing cells-report scan-shift xcheck
 
 # Trunk, insertion, skew and gated share at every mode and corner
 clock-report:
@@ -37,6 +38,14 @@ enable-report:
 	  CHECK_SPEF=$(LAYOUT_SPEF) CHECK_SDC_FUNC=$(FUNC_SDC) CHECK_SDC_SHIFT=$(SHIFT_SDC) \
 	  CHECK_MODES="$(CHECK_MODES)" CHECK_CORNERS="$(CHECK_CORNERS)" \
 	  sh checks/run_corners.sh checks/enable_report.tcl enable_report
+
+# Setup and hold on the router's extraction at the drawn wire width
+drawn-timing:
+	$(check_tools)
+	CHECK_PNR="$(CHECK_PNR)" CHECK_BUILD=$(CHECK_BUILD)/drawn CHECK_DEF=$(LAYOUT_DEF) \
+	  CHECK_SPEF=$(DRAWN_SPEF) CHECK_SDC_FUNC=$(FUNC_SDC) CHECK_SDC_SHIFT=$(SHIFT_SDC) \
+	  CHECK_MODES="$(CHECK_MODES)" CHECK_CORNERS="$(CHECK_CORNERS)" \
+	  sh checks/run_corners.sh checks/drawn_timing.tcl drawn_timing
 
 # Utilization and SLVT share
 cells-report:
