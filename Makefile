@@ -64,8 +64,8 @@ signoff: final views
 	$(MAKE) -j 4 handoff_sdc_check TOOL_THREADS=2
 	$(MAKE) handoff
 
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF, the stand-alone SDC of
-# both modes, and the trunk and enable reports
+# Hand-off views: GDS, LEF, Liberty, netlist, both readings of the SPEF, the
+# stand-alone SDC of each mode and corner, and the trunk and enable reports
 HANDOFF_DIR := build/handoff
 
 handoff: final views handoff_sdc
@@ -75,7 +75,8 @@ handoff: final views handoff_sdc
 	cp $(BUILD_DIR)/final/velourite_llx.gds $(BUILD_DIR)/velourite_llx.lef $(BUILD_DIR)/velourite_llx_*.lib $(HANDOFF_DIR)/
 	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/velourite_llx.v
 	cp $(BUILD_DIR)/final.spef $(HANDOFF_DIR)/velourite_llx.spef
-	cp $(BUILD_DIR)/handoff_sdc/velourite_llx_func.sdc $(BUILD_DIR)/handoff_sdc/velourite_llx_shift.sdc $(HANDOFF_DIR)/
+	cp $(BUILD_DIR)/final_drawn.spef $(HANDOFF_DIR)/velourite_llx_drawn.spef
+	cp $(HANDOFF_SDC_FILES) $(HANDOFF_DIR)/
 	cp build/checks/clock/clock_report.txt $(HANDOFF_DIR)/velourite_llx_trunk.rpt
 	cp build/checks/enable/enable_report.txt $(HANDOFF_DIR)/velourite_llx_enable.rpt
 	cd $(HANDOFF_DIR) && sha256sum velourite_llx* > SHA256SUMS

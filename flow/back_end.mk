@@ -76,16 +76,17 @@ $(BUILD_DIR)/reports/enable_%.rpt: $(BUILD_DIR)/final.gds flow/clock_report.tcl 
 	$(call run_back_end,flow/clock_report.tcl,$(BACK_END_LOGS)/clock_report_$*.log,MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)))
 	@grep -E "^(clock report|clocks):" $(BACK_END_LOGS)/clock_report_$*.log
 
-# Stand-alone constraints of both modes for the hand-off
+# Stand-alone constraints of each mode and corner for the hand-off
 HANDOFF_SDC_DIR := $(BUILD_DIR)/handoff_sdc
 RETIME_DIR := $(BUILD_DIR)/retime
 RETIME_CASES := $(foreach mode,$(BACK_END_MODES),$(foreach corner,$(BACK_END_CORNERS),$(mode)_$(corner)))
+HANDOFF_SDC_FILES := $(foreach case,$(RETIME_CASES),$(HANDOFF_SDC_DIR)/velourite_llx_$(case).sdc)
 
-handoff_sdc: $(foreach mode,$(BACK_END_MODES),$(HANDOFF_SDC_DIR)/velourite_llx_$(mode).sdc)
+handoff_sdc: $(HANDOFF_SDC_FILES)
 
-$(HANDOFF_SDC_DIR)/velourite_llx_%.sdc: $(BUILD_DIR)/final.gds flow/handoff_sdc.tcl constraints/%.sdc $(BACK_END_SETTINGS)
+$(HANDOFF_SDC_DIR)/velourite_llx_%.sdc: $(BUILD_DIR)/final.gds flow/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc $(BACK_END_SETTINGS)
 	@mkdir -p $(HANDOFF_SDC_DIR)
-	$(call run_back_end,flow/handoff_sdc.tcl,$(BACK_END_LOGS)/handoff_sdc_$*.log,MODE=$* HANDOFF_SDC=$@)
+	$(call run_back_end,flow/handoff_sdc.tcl,$(BACK_END_LOGS)/handoff_sdc_$*.log,MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) HANDOFF_SDC=$@)
 	@grep -E "^handoff sdc:" $(BACK_END_LOGS)/handoff_sdc_$*.log
 
 # Slack tables of the routed layout, one mode and corner a session:
@@ -95,24 +96,24 @@ $(RETIME_DIR)/flow_%.txt: $(BUILD_DIR)/final.gds flow/retime.tcl $(BACK_END_SETT
 	$(call run_back_end,flow/retime.tcl,$(BACK_END_LOGS)/retime_flow_$*.log,CORNERS=$(word 2,$(subst _, ,$*)) RETIME_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc RETIME_TABLE=$@)
 	@grep -E "^retime:" $(BACK_END_LOGS)/retime_flow_$*.log
 
-$(RETIME_DIR)/handoff_%.txt: $(BUILD_DIR)/final.gds flow/retime.tcl $(HANDOFF_SDC_DIR)/velourite_llx_func.sdc $(HANDOFF_SDC_DIR)/velourite_llx_shift.sdc $(BACK_END_SETTINGS)
+$(RETIME_DIR)/handoff_%.txt: $(BUILD_DIR)/final.gds flow/retime.tcl $(HANDOFF_SDC_DIR)/velourite_llx_%.sdc $(BACK_END_SETTINGS)
 	@mkdir -p $(RETIME_DIR)
-	$(call run_back_end,flow/retime.tcl,$(BACK_END_LOGS)/retime_handoff_$*.log,CORNERS=$(word 2,$(subst _, ,$*)) RETIME_SDC=$(HANDOFF_SDC_DIR)/velourite_llx_$(word 1,$(subst _, ,$*)).sdc RETIME_TABLE=$@)
+	$(call run_back_end,flow/retime.tcl,$(BACK_END_LOGS)/retime_handoff_$*.log,CORNERS=$(word 2,$(subst _, ,$*)) RETIME_SDC=$(HANDOFF_SDC_DIR)/velourite_llx_$*.sdc RETIME_TABLE=$@)
 	@grep -E "^retime:" $(BACK_END_LOGS)/retime_handoff_$*.log
 
-# Hold the hand-off copy to the flow's constraints, slack by slack
+# Hold each hand-off copy to the flow's constraints, slack by slack
 handoff_sdc_check: $(foreach case,$(RETIME_CASES),$(RETIME_DIR)/flow_$(case).txt $(RETIME_DIR)/handoff_$(case).txt)
 	@status=0; for case in $(RETIME_CASES); do \
 	  python3 scripts/compare_retime.py "hand-off sdc $$case" $(RETIME_DIR)/flow_$$case.txt $(RETIME_DIR)/handoff_$$case.txt || status=1; \
 	done; exit $$status
 
 # Show the comparison failing on a copy whose east input budget is cut
-handoff_sdc_selftest: $(RETIME_DIR)/flow_func_slow.txt $(HANDOFF_SDC_DIR)/velourite_llx_func.sdc
-	sed 's/-max 400 \$$east_inputs/-max 300 $$east_inputs/' $(HANDOFF_SDC_DIR)/velourite_llx_func.sdc > $(RETIME_DIR)/bad_func.sdc
-	! cmp -s $(RETIME_DIR)/bad_func.sdc $(HANDOFF_SDC_DIR)/velourite_llx_func.sdc
+handoff_sdc_selftest: $(RETIME_DIR)/flow_func_slow.txt $(HANDOFF_SDC_DIR)/velourite_llx_func_slow.sdc
+	sed 's/-max 400 \$$east_inputs/-max 398 $$east_inputs/' $(HANDOFF_SDC_DIR)/velourite_llx_func_slow.sdc > $(RETIME_DIR)/bad_func.sdc
+	! cmp -s $(RETIME_DIR)/bad_func.sdc $(HANDOFF_SDC_DIR)/velourite_llx_func_slow.sdc
 	$(call run_back_end,flow/retime.tcl,$(BACK_END_LOGS)/retime_bad_func_slow.log,CORNERS=slow RETIME_SDC=$(RETIME_DIR)/bad_func.sdc RETIME_TABLE=$(RETIME_DIR)/bad_func_slow.txt)
 	! python3 scripts/compare_retime.py "hand-off sdc self-test" $(RETIME_DIR)/flow_func_slow.txt $(RETIME_DIR)/bad_func_slow.txt
-	@echo "hand-off sdc self-test: failed as expected on a cut east input budget"
+	@echo "hand-off sdc self-test: failed as expected on an east input budget cut by 2 ps"
 
 back_end_clean:
 	rm -f $(foreach stage,cts global_route detail_route eco eco_shift final,$(BUILD_DIR)/$(stage).odb $(BUILD_DIR)/$(stage).def)

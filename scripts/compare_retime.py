@@ -2,13 +2,10 @@
 """Compare the slacks of one layout under two sets of constraints."""
 import sys
 
-# Register inputs and the worst slacks must agree closely. A port's slack
-# also follows the reference register of its budget: the copy names one
-# register for both corners, where a session of one corner takes the one
-# nearest its own mean, and the two differ in latency and in the clock path
-# that they share with the launching register.
+# Every slack must agree within 1 ps, ports included. Each hand-off copy is
+# written for one mode and one corner, with the reference register that a
+# session of that corner takes, so a port counts from the same latency.
 TOLERANCE_PS = 1.0
-PORT_TOLERANCE_PS = 25.0
 
 
 def read_table(path):
@@ -53,24 +50,21 @@ def main():
             difference = abs(ours - theirs)
             if name.startswith("port:"):
                 largest_port = max(largest_port, difference)
-                limit = PORT_TOLERANCE_PS
             else:
                 largest = max(largest, difference)
-                limit = TOLERANCE_PS
-            if difference > limit:
+            if difference > TOLERANCE_PS:
                 misses.append(f"{name} {check}: {ours:.2f} against {theirs:.2f} ps")
 
     flow_setup, flow_hold = flow["worst"]
     handoff_setup, handoff_hold = handoff["worst"]
     print(f"{label}: worst setup {flow_setup:.2f} / {handoff_setup:.2f} ps, "
           f"hold {flow_hold:.2f} / {handoff_hold:.2f} ps (flow / hand-off), "
-          f"{len(flow) - 1} slacks compared, largest difference {largest:.2f} ps, "
+          f"{len(flow) - 1} slacks compared, largest difference {largest:.2f} ps at a register, "
           f"{largest_port:.2f} ps at a port")
     for miss in misses[:10]:
         print(f"  miss: {miss}")
     if misses:
-        print(f"FAIL: {label}, {len(misses)} slacks differ by more than {TOLERANCE_PS} ps "
-              f"({PORT_TOLERANCE_PS} ps at a port)")
+        print(f"FAIL: {label}, {len(misses)} slacks differ by more than {TOLERANCE_PS} ps")
         return 1
     print(f"PASS: {label}")
     return 0
