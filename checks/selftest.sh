@@ -37,6 +37,8 @@ expect_failure clock_ungated "gated flop share" clock-report $small LAYOUT_DEF=$
 expect_failure clock_missing_gate "no regional gate u_gate_fifo.u_icg" clock-report $small LAYOUT_DEF=$cases/missing_gate.def
 expect_failure enable_fast_clock "setup slack" enable-report CHECK_MODES=func CHECK_CORNERS=ss \
   FUNC_SDC=$cases/fast_clock.sdc LAYOUT_DEF=$cases/small_layout.def
+expect_failure drawn_missing_spef "cannot read" drawn-timing $small LAYOUT_DEF=$cases/small_layout.def \
+  DRAWN_SPEF=$cases/no_such_parasitics.spef
 expect_failure cells_slvt "SLVT share.*FAIL" cells-report LAYOUT_DEF=$cases/slvt_layout.def
 expect_failure cells_missing_layout "cannot read" cells-report LAYOUT_DEF=$cases/no_such_layout.def
 expect_failure scan_broken_chain "chain 5 broken" scan-shift SCAN_NETLIST=$cases/broken_chain.v
