@@ -148,10 +148,15 @@ Views
    * - ``velourite_llx.v``
      - the routed netlist, with scan chains stitched and spare cells
    * - ``velourite_llx.spef``
-     - parasitics extracted from the routed layout
-   * - ``velourite_llx_func.sdc``, ``velourite_llx_shift.sdc``
-     - stand-alone constraints of the functional and scan shift modes, with
-       the reference register of each budget written out
+     - parasitics extracted from the routed DEF as sign-off reads them, every
+       wire at its layer's default width
+   * - ``velourite_llx_drawn.spef``
+     - parasitics from the router's extraction of the routed layout, the
+       trunk at its drawn width of 0.16 um
+   * - ``velourite_llx_func_slow.sdc``, ``velourite_llx_func_fast.sdc``,
+       ``velourite_llx_shift_slow.sdc``, ``velourite_llx_shift_fast.sdc``
+     - stand-alone constraints of the functional and scan shift modes at SS
+       and FF, each with the reference register of its corner written out
    * - ``velourite_llx_trunk.rpt``
      - trunk report: tap arrivals, insertion and spread of ``core_clk`` and
        the share of gated flops, in both modes at SS and FF
@@ -172,7 +177,19 @@ Port budgets
 
 The block is timed against these budgets, which you must meet at the chip.
 Input and output delays count from the mean clock arrival at the block's port
-registers. The stand-alone SDC names the register nearest that mean.
+registers. The stand-alone SDC names the register nearest that mean, which
+is not the same register at SS and at FF, so use each copy at its own corner
+only. Timed so, every slack of the routed layout, ports included, equals the
+one under the project's constraints within 1 ps.
+
+The two SPEF files differ mainly on the trunk. Sign-off reads the trunk's
+wide wires at the default width, so its taps arrive up to 19 ps later at FF
+than at the width drawn. The layout meets timing on both: on release 1.1
+(run K) the worst hold at FF is +7.6 ps on the first reading and +2.0 ps on
+the second, in shift mode. Silicon follows the drawn width, and the
+difference matters most for hold at the ports in shift mode, where the port
+budgets count from registers below the trunk and the link and host trees have
+none.
 
 .. list-table::
    :header-rows: 1

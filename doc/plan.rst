@@ -781,6 +781,18 @@ functional use. In shift mode (``scan_mode`` and ``scan_en`` 1) ``scan_clk``
 drives all three trees through the clock muxes and every regional gate is
 open. Scan ports have a 2.0 ns budget in shift.
 
+In shift mode every port counts from the register nearest the mean arrival
+of all ``scan_clk`` registers, most of which hang below the trunk. The link
+and host trees have no trunk, so they are padded on the ``scan_clk`` inputs
+of their muxes up to the core trees' arrival and never past it. Sign-off
+reads the trunk's wide wires at the default width and the router at the
+width drawn, and the core trees arrive up to 19 ps apart at FF between the
+two readings while the link and host trees do not move. A link or host tree
+that clocks late loses hold at its inputs on the drawn reading, and one that
+clocks early loses it at its outputs on sign-off's, so the shift-mode ECO
+sizes the pads for the least hold left to repair at those ports on both
+readings.
+
 Spare cells
 -----------
 

@@ -93,10 +93,11 @@ The flow and sign-off now agree within 0.6 ps on each of these figures.
 Sign-off's worst hold in ``shift`` at FF is
 ``lnk_rx_data[237]`` into ``u_rx_fifo.g_link_write.input_data[237]`` (+5.56
 ps), and in ``func`` at FF the scan input of
-``u_rx_fifo.g_link_write.input_data[149]`` (+9.28 ps). Note that sign-off's
-reading of the wide trunk is pessimistic: the GDS draws
-those wires 0.16 um wide. The flow repairs against it all the same, because
-it is the reading that signs the block off.
+``u_rx_fifo.g_link_write.input_data[149]`` (+9.28 ps). The GDS draws the
+trunk's wires 0.16 um wide, and sign-off reads them at the default width.
+That reading is not the pessimistic one for every path: at the drawn width
+run J misses hold in ``shift`` at FF by 7.3 ps at the link inputs (Release
+1.1, Two readings of the trunk, where release 1.1 closes both readings).
 
 Spare cells
 -----------

@@ -5,7 +5,8 @@ Each row is one run that decided something. Slacks are at SS in ``func``
 mode with the specification's derates and uncertainty; hold is the worst at
 FF unless the row says otherwise. Placement rows have ideal clocks and
 estimated wires. From run J on, routed slacks are the flow's timing on the
-sign-off extraction of the final DEF (Closure, Hold margin).
+sign-off extraction of the final DEF (Closure, Hold margin); from run K on,
+the drawn-width figures are on the router's extraction of the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +119,13 @@ sign-off extraction of the final DEF (Closure, Hold margin).
      - 0
      - 212.8 x 276.5 die, 66.44% utilization
      - Closure; Sign-off excerpts
+   * - K: ECOs on both readings of the trunk, shift pads sized, delay cells
+       for hold; release 1.1
+     - GDS
+     - +64.0 (drawn width +61.1)
+     - 0
+     - +7.6 (``shift`` +7.6; drawn width ``shift`` +2.0)
+     - 140 edges, free tracks
+     - 0 at every routed stage
+     - 212.8 x 276.5 die, 66.34% utilization
+     - Release 1.1; Sign-off excerpts

@@ -314,3 +314,115 @@ The project's checks in the same run: trunk and enable reports pass at SS and
 FF in both modes, utilization 66.44% and SLVT 2.14%, 24 chains traced and
 shifted, no unknown control output, and the hand-off SDC within its bounds in
 every mode and corner.
+
+Release 1.1
+-----------
+
+``make signoff`` from a clean checkout of commit 5d8b441, with an empty home
+folder, on pinned cores: the flow rebuilt run K (the final DEF equals that of
+the working build of run K, and the GDS differs from it only in the time
+stamps of its cells), then ``signoff run signoff/velourite_llx.toml
+--release -j 10`` ran every check at the release bars in 91 minutes, beside
+DRC draws of other seeds on the same GDS. The power-on runs of the bench,
+the project's checks, the hand-off SDC comparison and the hand-off followed.
+The lines as printed, notes left out:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 82 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 114 s
+   PASS  design       14 of 14 items passed, 148 s
+   PASS  bench        18 of 18 items passed, 202 s
+   PASS  placement    4 of 4 items passed, 223 s
+   PASS  coverage     3 of 3 items passed, 307 s
+   PASS  crossings    8 of 8 items passed, 418 s
+   PASS  equiv        6 of 6 items passed, 462 s
+   PASS  grid         7 of 7 items passed, 998 s
+   PASS  lvs          7 of 7 items passed, 1002 s
+   PASS  rtl          7 of 7 items passed, 1468 s
+   PASS  electrical   13 of 13 items passed, 1588 s
+   PASS  parasitics   3 of 3 items passed, 1592 s
+   PASS  slack        45 of 45 items passed, 1602 s
+   PASS  corners      11 of 11 items passed, 1602 s
+   PASS  gatesim      24 of 24 items passed, 1678 s
+   PASS  power        6 of 6 items passed, 1900 s
+   PASS  macros       23 of 23 items passed, 1991 s
+   PASS  drc          3 of 3 items passed, 2455 s
+   PASS  ir           2 of 2 items passed, 2507 s
+   PASS  mutants      2 of 2 items passed, 2528 s
+   PASS  routing      6 of 6 items passed, 3144 s
+   PASS  exceptions   3 of 3 items passed, 5426 s
+   PASS  clocks       13 of 13 items passed, 5428 s
+   PASS  constrained  19 of 19 items passed, 5429 s
+   PASS  sdc          25 of 25 items passed, 5432 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 326 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS velourite_llx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   bench power-on: 0 of 3 seeds failed
+   PASS: clock_report
+   PASS: enable_report
+   PASS: drawn_timing
+   PASS: cells report
+   PASS: scan chains, table in build/checks/scan/scan_chains.svh
+   PASS: scan shift, 24 chains
+   PASS: xcheck
+   PASS: hand-off sdc func_slow
+   PASS: hand-off sdc func_fast
+   PASS: hand-off sdc shift_slow
+   PASS: hand-off sdc shift_fast
+   handoff: 14 files in build/handoff
+
+The faults check planted each of the two ``[[fault]]`` patches in a copy of
+the project and saw the bench fail on each. Figures of the run:
+setup_slack_ns 0.064151, hold_slack_ns 0.007612, power_mw 315.07,
+cell_area_um2 15934, die_area_um2 58839, wire_length_um 924,160, synth_cells
+84883.
+
+Worst slacks by mode and corner, read from the run's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Worst hold endpoint
+   * - ``func``, SS
+     - +64.2
+     - +29.4
+     - ``u_rx_fifo.out_data[278]`` (scan input)
+   * - ``func``, TT
+     - +283.8
+     - +16.0
+     - ``u_rx_fifo.out_data[278]`` (scan input)
+   * - ``func``, FF
+     - +328.8
+     - +7.6
+     - ``u_rx_fifo.out_data[278]`` (scan input)
+   * - ``shift``, SS
+     - +7,513.0
+     - +24.0
+     - ``u_up_fifo.out_data[100]`` (scan input, from ``scan_in[23]``)
+   * - ``shift``, TT
+     - +7,641.7
+     - +16.0
+     - ``u_rx_fifo.out_data[278]`` (scan input)
+   * - ``shift``, FF
+     - +7,688.9
+     - +7.6
+     - ``u_rx_fifo.out_data[278]`` (scan input)
+
+IR drop 1.54% on VDD and 1.61% on VSS. The project's checks in the same run:
+trunk and enable reports pass at SS and FF in both modes (insertion 314.2 ps,
+skew 26.2 and 26.1 ps, taps within 10.5 and 9.5 ps, 99.1% gated), timing at
+the drawn width passes in both modes at SS and FF (setup +61.1 ps, hold
++2.0 ps in ``shift`` at FF), utilization 66.34% and SLVT 1.94%, 24 chains
+traced and shifted, no unknown control output, and the hand-off SDC of each
+mode and corner equal to the project's constraints at every endpoint
+(largest difference 0.00 ps, at a port too, in ``func`` at SS and at FF).
