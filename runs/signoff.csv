@@ -4,16 +4,16 @@ velourite_llx,bench_link_rx_gbytes_per_s,64
 velourite_llx,bench_link_tx_gbytes_per_s,64
 velourite_llx,bench_rx_gbytes_per_s,71.04
 velourite_llx,bench_tx_gbytes_per_s,71.04
-velourite_llx,cell_area_um2,15878
+velourite_llx,cell_area_um2,15934
 velourite_llx,core_area_um2,58311.5
 velourite_llx,die_area_um2,58838.8
 velourite_llx,excepted_endpoints,794
 velourite_llx,exceptions,24
-velourite_llx,hold_slack_ns,0.000736
+velourite_llx,hold_slack_ns,0.007612
 velourite_llx,max_delays_ns,0.8
 velourite_llx,period_ns,0.9009
-velourite_llx,power_mw,315.182
-velourite_llx,setup_slack_ns,0.05633
+velourite_llx,power_mw,315.071
+velourite_llx,setup_slack_ns,0.064151
 velourite_llx,synth_cells,84883
 velourite_llx,timed_endpoints,88826
-velourite_llx,wire_length_um,929575
+velourite_llx,wire_length_um,924163
