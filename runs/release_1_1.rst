@@ -213,3 +213,65 @@ model table replaces only modules that the sources leave undefined. In that
 trial the ``reg_done`` assertion fired once during a host-reset sweep, a
 cycle too strict for real crossing delays, though nothing showed at the
 ports.
+
+DRC coverage
+------------
+
+The DRC check cuts the die into 22 by 28 windows (616) and runs the deck on
+124 of them in each draw; ``--seed`` draws others. On the release 1.1 GDS
+(run K, the same content as the release run's), besides the release run's
+own draw, seeds 1, 2, 3 and 7 each ran alone with its own output folder, two
+or three at a time beside each other and beside the release run
+(``signoff run signoff/velourite_llx.toml -D layout=build/k --only drc
+--seed N --out build/drc_k_sN``). Every draw passed, with no marker outside
+the rules that stock blocks break too.
+
+Each window is found again from the extent of its clip, which most layers of
+the clip share, and named by the grid cell that holds its centre
+(``scripts/drc_windows.py``; ``runs/drc_coverage.txt`` is its output, with
+the map and the list of windows that no draw reached):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - New
+     - Covered
+     - Stock markers (not judged)
+   * - release run
+     - 124
+     - 124
+     - 124 (20.1%)
+     - 132,262
+   * - seed 1
+     - 124
+     - 77
+     - 201 (32.6%)
+     - 129,567
+   * - seed 2
+     - 124
+     - 52
+     - 253 (41.1%)
+     - 129,848
+   * - seed 3
+     - 121
+     - 27
+     - 280 (45.5%)
+     - 131,205
+   * - seed 7
+     - 123
+     - 20
+     - 300 (48.7%)
+     - 131,826
+
+Five draws cover 300 of the 616 windows (48.7%), and 316 were reached by no
+draw. Neither end that was set is reached: 90% of the windows, or five seeds
+in a row that add fewer than six windows each. Each draw took 45 to 55
+minutes on four cores beside the other runs, and the session had no room for
+more. The map shows the draws seldom falling on the north and south bands,
+where the macros stand, so they saturate well short of 616: on run J, seeds
+1 to 6 and the release draw together reached 326 windows, and the last two
+seeds added 19 and 18. Seeds 4, 5 and 8 were started on run K and stopped
+unfinished; they are not counted. The DRC of the windows that no draw
+reached is unchecked.
