@@ -23,7 +23,13 @@ EQUIVALENCE_LIBS = $(foreach vt,LVT SLVT, \
 
 .PHONY: equivalence
 
-equivalence: $(BUILD_DIR)/placed.odb $(BUILD_DIR)/synth/velourite_llx.v
+# EQUIVALENCE_NETLIST names a routed netlist to check in place of the newest
+# of the build folder
+EQUIVALENCE_NETLIST ?=
+EQUIVALENCE_HINTS ?= $(BUILD_DIR)/synth/stages
+EQUIVALENCE_INPUTS ?= $(if $(EQUIVALENCE_NETLIST),$(EQUIVALENCE_NETLIST),$(BUILD_DIR)/placed.odb) $(BUILD_DIR)/synth/velourite_llx.v
+
+equivalence: $(EQUIVALENCE_INPUTS)
 	@rm -rf $(EQUIVALENCE_DIR)
 	@mkdir -p $(EQUIVALENCE_DIR)/inputs
 
@@ -36,7 +42,10 @@ equivalence: $(BUILD_DIR)/placed.odb $(BUILD_DIR)/synth/velourite_llx.v
 	  || { tail -5 $(EQUIVALENCE_DIR)/reference.log; echo "equivalence: FAIL, no reference"; exit 1; }
 
 # Take the routed netlist if it is newer than the placement
-	@if [ -f $(BUILD_DIR)/final.v ] && [ $(BUILD_DIR)/final.v -nt $(BUILD_DIR)/placed.odb ]; then \
+	@if [ -n "$(EQUIVALENCE_NETLIST)" ]; then \
+	  echo "equivalence: routed netlist $(EQUIVALENCE_NETLIST)"; \
+	  cp $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/layout.v; \
+	elif [ -f $(BUILD_DIR)/final.v ] && [ $(BUILD_DIR)/final.v -nt $(BUILD_DIR)/placed.odb ]; then \
 	  echo "equivalence: routed netlist $(BUILD_DIR)/final.v"; \
 	  ln -f $(BUILD_DIR)/final.v $(EQUIVALENCE_DIR)/layout.v 2> /dev/null || cp $(BUILD_DIR)/final.v $(EQUIVALENCE_DIR)/layout.v; \
 	else \
@@ -47,7 +56,7 @@ equivalence: $(BUILD_DIR)/placed.odb $(BUILD_DIR)/synth/velourite_llx.v
 	fi
 
 # Prepare the netlist copy, hints and job
-	@cp -rl $(BUILD_DIR)/synth/stages $(EQUIVALENCE_DIR)/inputs/stages 2> /dev/null || cp -r $(BUILD_DIR)/synth/stages $(EQUIVALENCE_DIR)/inputs/stages
+	@cp -rl $(EQUIVALENCE_HINTS) $(EQUIVALENCE_DIR)/inputs/stages 2> /dev/null || cp -r $(EQUIVALENCE_HINTS) $(EQUIVALENCE_DIR)/inputs/stages
 	@tclsh tools/equivalence_job.tcl $(EQUIVALENCE_DIR) $(EQUIVALENCE_DIR)/layout.v "$(EQUIVALENCE_REMOVED_PORTS)" \
 	  $(EQUIVALENCE_BUDGET) $(EQUIVALENCE_THREADS) $(EQUIVALENCE_LIBS)
 
@@ -65,3 +74,30 @@ equivalence: $(BUILD_DIR)/placed.odb $(BUILD_DIR)/synth/velourite_llx.v
 	    exit 1; \
 	  fi; \
 	  echo "equivalence: PASS, $$verdict in $$seconds s"
+
+# Equivalence of a routed netlist to a synthesized one, register by register
+# $(EQUIVALENCE_GOLDEN) and $(EQUIVALENCE_NETLIST) name the two netlists.
+EQUIVALENCE_GOLDEN ?=
+EQUIVALENCE_PAIRED_DIR ?= $(BUILD_DIR)/equivalence_paired
+
+.PHONY: equivalence_paired
+
+equivalence_paired:
+	@test -f "$(EQUIVALENCE_GOLDEN)" && test -f "$(EQUIVALENCE_NETLIST)" \
+	  || { echo "equivalence: FAIL, missing netlist '$(EQUIVALENCE_GOLDEN)' or '$(EQUIVALENCE_NETLIST)'"; exit 1; }
+	@rm -rf $(EQUIVALENCE_PAIRED_DIR)
+	@tclsh tools/equivalence_paired_job.tcl $(EQUIVALENCE_PAIRED_DIR) $(EQUIVALENCE_GOLDEN) $(EQUIVALENCE_NETLIST) \
+	  "$(EQUIVALENCE_REMOVED_PORTS)" $(EQUIVALENCE_BUDGET) $(EQUIVALENCE_THREADS) $(EQUIVALENCE_LIBS)
+	@echo "equivalence: $(EQUIVALENCE_NETLIST) against $(EQUIVALENCE_GOLDEN), registers paired"
+	@cd -P $(EQUIVALENCE_PAIRED_DIR) || exit 1; \
+	  start=$$(date +%s); \
+	  taskset -c $(EQUIVALENCE_CPUS) eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  verdict=$$(sed -n "s/.*Verdict: \([A-Z-]* (exit [0-9]*)\).*/\1/p" eqcheck.out | tail -1); \
+	  if [ $$status -ne 0 ]; then \
+	    grep -E "diagnosis|Verdict|Found difference" eqcheck.out | cut -c1-400 | tail -12; \
+	    echo "equivalence: FAIL, $${verdict:-exit $$status} in $$seconds s, see $(EQUIVALENCE_PAIRED_DIR)/eqcheck.out"; \
+	    exit 1; \
+	  fi; \
+	  echo "equivalence: PASS, $$verdict in $$seconds s, registers paired"

@@ -35,8 +35,12 @@ set_dont_use {
   *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
 
-# Read the RTL, package first
-set rtl_files [concat rtl/llx_pkg.sv [lsort [lsearch -all -inline -not [glob rtl/*.sv] rtl/llx_pkg.sv]]]
+# Read the RTL, package first, from rtl/ or the folder that RTL_DIR names
+set rtl_dir rtl
+if {[info exists env(RTL_DIR)]} {
+  set rtl_dir $env(RTL_DIR)
+}
+set rtl_files [concat $rtl_dir/llx_pkg.sv [lsort [lsearch -all -inline -not [glob $rtl_dir/*.sv] $rtl_dir/llx_pkg.sv]]]
 read_rtl -top velourite_llx {*}$rtl_files
 puts "synthesis: [llength $rtl_files] RTL files"
 
