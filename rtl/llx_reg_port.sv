@@ -119,13 +119,13 @@ module llx_reg_port (
   assign hst_reg_ack = ack_q & port_enable;
   assign hst_reg_rdata = host_read_data_q;
 
-  // One service for each request. A host reset can withdraw the request a
-  // cycle before the core end's reset arrives, while the access it started
-  // still completes, so a request pending one cycle earlier also counts.
+  // One reg_done for each request offered on reg_pending, two cycles after
+  // the control region takes it. The request is not checked at reg_done,
+  // because a host reset may withdraw it while the access still completes.
   // Checks start at the second edge, because the reset flop holds its
   // power-up value until the first.
   assert property (@(posedge core_free_clk) 1'b1
-    |=> core_free_reset || !reg_done || (!served_q && (request_synced || $past(reg_pending))))
+    |=> core_free_reset || !reg_done || ($past(reg_pending && !reg_done, 2) && !$past(reg_done)))
     else $error("llx_reg_port: reg_done without a pending request");
 
 endmodule
