@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 CONFIG := signoff/velourite_llx.toml
+CONFIG_1_2 := signoff/velourite_llx_1_2.toml
 CI_DIR := build/ci
 
 .PHONY: all
@@ -14,8 +15,9 @@ include flow/flow.mk
 LAYOUT_SPEF ?= $(CHECK_DESIGN)/final.spef
 -include checks/checks.mk
 -include model/model.mk
+-include eco/eco.mk
 
-.PHONY: design-json lint function ci signoff handoff flow-gate-selftest
+.PHONY: design-json lint function ci ci_1_2 signoff handoff flow-gate-selftest signoff_1_2 handoff_1_2
 
 # Regenerate design.json from the file lists
 design-json:
@@ -37,6 +39,7 @@ ci:
 	python3 scripts/design_json.py --check
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function
 	$(MAKE) -f tb/bench.mk bench_power_on
+	$(MAKE) -f tb/jitter.mk bench_jitter
 	$(MAKE) place
 	signoff run $(CONFIG) --early $(BUILD_DIR)/placed.def --out $(CI_DIR)/early
 	$(MAKE) check_floorplan check_floorplan_selftest
@@ -47,6 +50,18 @@ ci:
 	$(MAKE) checks
 	$(MAKE) -j 4 handoff_sdc_check TOOL_THREADS=2
 	$(MAKE) handoff_sdc_selftest TOOL_THREADS=2
+	$(MAKE) ci_1_2
+
+# Release 1.2 in CI: its RTL's function checks, the ECO on the layout just
+# built, its equivalence, the frozen layers and the project's checks
+ci_1_2:
+	$(MAKE) rtl_1_2
+	signoff run $(CONFIG_1_2) --only lock,design,bench,coverage -j 4 --out $(CI_DIR)/function_1_2
+	$(MAKE) -f tb/jitter.mk bench_jitter JITTER_DESIGN=design_1_2.json
+	$(MAKE) eco_final synth_1_2
+	$(MAKE) eco_equivalence eco_equivalence_selftest
+	signoff run $(CONFIG_1_2) --only frozen --out $(CI_DIR)/frozen_1_2
+	$(MAKE) eco_checks
 
 # Show the flow gate failing on bad logs
 flow-gate-selftest:
@@ -60,9 +75,25 @@ flow-gate-selftest:
 signoff: final views
 	signoff run $(CONFIG) --release -j 10 --out build/signoff/velourite_llx
 	$(MAKE) -f tb/bench.mk bench_power_on
+	$(MAKE) -f tb/jitter.mk bench_jitter
 	$(MAKE) checks
 	$(MAKE) -j 4 handoff_sdc_check TOOL_THREADS=2
 	$(MAKE) handoff
+
+# Whole sign-off of release 1.2, the metal-only ECO on release 1.1's layout,
+# at the release bars, with the project's checks and the hand-off on the ECO
+signoff_1_2: final
+	$(MAKE) eco_final synth_1_2
+	$(MAKE) views BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/final.gds
+	signoff run $(CONFIG_1_2) --release -j 10 --out build/signoff/velourite_llx_1_2
+	$(MAKE) -f tb/jitter.mk bench_jitter JITTER_DESIGN=design_1_2.json
+	$(MAKE) eco_equivalence eco_equivalence_selftest
+	$(MAKE) eco_checks
+	$(MAKE) eco_handoff_sdc_check
+	$(MAKE) eco_handoff
+
+handoff_1_2: final
+	$(MAKE) eco_handoff
 
 # Hand-off views: GDS, LEF, Liberty, netlist, both readings of the SPEF, the
 # stand-alone SDC of each mode and corner, and the trunk and enable reports

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write design.json from the RTL and bench file lists."""
+"""Write design.json (release 1.1) and design_1_2.json (release 1.2) from the
+RTL and bench file lists."""
 import json
 import pathlib
 import sys
@@ -52,12 +53,28 @@ design = {
     "lineage": {"kind": "own", "documents": []},
 }
 
-text = json.dumps(design, indent=2) + "\n"
-target = root / "design.json"
-if "--check" in sys.argv:
-    if target.read_text() != text:
-        sys.exit("design.json is out of date: run scripts/design_json.py")
-    print("design.json is up to date")
-else:
-    target.write_text(text)
-    print(f"wrote {target.name}: {len(rtl)} RTL files, {len(bench)} bench files, {len(runs)} runs")
+# Release 1.2 is release 1.1's RTL with eco/clear_counters.patch applied by
+# make to a copy under build/rtl_1_2 (eco/eco.mk). Its bench is the same one,
+# built for revision 2 of the registers.
+RELEASE_1_2_RTL = "build/rtl_1_2/rtl"
+design_1_2 = json.loads(json.dumps(design))
+design_1_2["files"] = [f.replace("rtl/", RELEASE_1_2_RTL + "/", 1) for f in rtl]
+design_1_2["inc"] = [RELEASE_1_2_RTL]
+design_1_2["bench"]["inc"] = [RELEASE_1_2_RTL]
+design_1_2["bench"]["defines"] = ["LLX_REVISION=2"]
+
+status = 0
+for name, content in (("design.json", design), ("design_1_2.json", design_1_2)):
+    text = json.dumps(content, indent=2) + "\n"
+    target = root / name
+    if "--check" in sys.argv:
+        if not target.exists() or target.read_text() != text:
+            print(f"{name} is out of date: run scripts/design_json.py")
+            status = 1
+        else:
+            print(f"{name} is up to date")
+    else:
+        target.write_text(text)
+        print(f"wrote {name}: {len(content['files'])} RTL files, "
+              f"{len(content['bench']['files'])} bench files, {len(runs)} runs")
+sys.exit(status)
