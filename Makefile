@@ -58,10 +58,12 @@ ci_1_2:
 	$(MAKE) rtl_1_2
 	signoff run $(CONFIG_1_2) --only lock,design,bench,coverage -j 4 --out $(CI_DIR)/function_1_2
 	$(MAKE) -f tb/jitter.mk bench_jitter JITTER_DESIGN=design_1_2.json
+	$(MAKE) -f tb/bench.mk bench_power_on BENCH_DESIGN=design_1_2.json
 	$(MAKE) eco_final synth_1_2
 	$(MAKE) eco_equivalence eco_equivalence_selftest
 	signoff run $(CONFIG_1_2) --only frozen --out $(CI_DIR)/frozen_1_2
 	$(MAKE) eco_checks
+	$(MAKE) -f tb/bench.mk bench_revision
 
 # Show the flow gate failing on bad logs
 flow-gate-selftest:
@@ -87,6 +89,8 @@ signoff_1_2: final
 	$(MAKE) views BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/final.gds
 	signoff run $(CONFIG_1_2) --release -j 10 --out build/signoff/velourite_llx_1_2
 	$(MAKE) -f tb/jitter.mk bench_jitter JITTER_DESIGN=design_1_2.json
+	$(MAKE) -f tb/bench.mk bench_power_on BENCH_DESIGN=design_1_2.json
+	$(MAKE) -f tb/bench.mk bench_revision
 	$(MAKE) eco_equivalence eco_equivalence_selftest
 	$(MAKE) eco_checks
 	$(MAKE) eco_handoff_sdc_check

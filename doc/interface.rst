@@ -401,13 +401,14 @@ writes to them are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C4C5801
-     -
+     - by revision
+     - 0x4C4C5801 in revision 1, 0x4C4C5802 in revision 2
    * - 0x004
      - ``CONTROL``
      - RW
      - 0
-     - 0 ``LINK_ENABLE``, 1 ``RUN``, 2 ``UPLOAD_ENABLE``
+     - 0 ``LINK_ENABLE``, 1 ``RUN``, 2 ``UPLOAD_ENABLE``, 3 ``CLEAR_COUNTERS``
+       (revision 2, write only, reads 0)
    * - 0x008
      - ``STATUS``
      - RO
@@ -446,6 +447,25 @@ writes to them are ignored.
      - RO
      - 0
      - TLPs issued by stream *s* since its descriptor was loaded
+
+The register set has two revisions, and ``ID`` tells you which one a block
+has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Releases
+     - ``ID``
+     - Change
+   * - 1
+     - 1.0, 1.1
+     - 0x4C4C5801
+     -
+   * - 2
+     - 1.2
+     - 0x4C4C5802
+     - ``CONTROL.CLEAR_COUNTERS``
 
 Error injection. A bit written 1 to ``INJECT`` arms one injection, and reads 1
 until it is applied. ``LCRC`` inverts bit 0 of the LCRC of the next new TLP, in
@@ -496,9 +516,12 @@ copy, so each injection is recovered by the far end's Nak and the replay.
      - 15
      - event records dropped
 
-A register write that clears a counter in the cycle in which it counts leaves
-it at 0. A read returns the value in the core cycle in which the request is
-served; its order against events is free.
+A write to ``COUNTER[k]`` clears that counter. In revision 2, a ``CONTROL``
+write with ``CLEAR_COUNTERS`` at 1 clears all sixteen counters in the core
+cycle in which the write is served, and bits 0 to 2 of the same write are
+stored as usual. Revision 1 ignores bit 3. A clear in the cycle in which a
+counter counts leaves it at 0. A read returns the value in the core cycle in
+which the request is served; its order against events is free.
 
 Event records
 -------------
