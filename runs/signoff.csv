@@ -14,6 +14,6 @@ velourite_llx,max_delays_ns,0.8
 velourite_llx,period_ns,0.9009
 velourite_llx,power_mw,315.071
 velourite_llx,setup_slack_ns,0.064151
-velourite_llx,synth_cells,84883
+velourite_llx,synth_cells,85321
 velourite_llx,timed_endpoints,88826
 velourite_llx,wire_length_um,924163
