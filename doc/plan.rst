@@ -721,7 +721,9 @@ The resets of the FIFO pointer synchronizers and of ``served_q`` in the
 register port repeat what they already get from the other side, because every
 reset that clears them holds the pointer or the synchronized request that they
 sample at zero for far longer than two edges before the release. The port
-enable masks ``hst_reg_ack`` in the few edges that ``served_q`` lags.
+enable masks ``hst_reg_ack`` in the few edges that ``served_q`` lags. A
+bench build in which every synchronizer takes a seeded extra destination edge
+(``tb/jitter.mk``) does not catch their seeded removals either.
 
 Transfers in flight. A reset drops what is in flight in the logic it clears.
 When ``hst_rst_n`` falls during a register write, the write takes effect if the
@@ -841,6 +843,55 @@ free, because the tree builder must connect them to the regional trees.
 
 The 1% share gives 89 groups for the 88,821 logic cells of run J. The floor of
 8 groups raises ``fifo`` from its share of 3, which adds five groups.
+
+Metal-only ECO
+--------------
+
+Release 1.2 adds ``CONTROL.CLEAR_COUNTERS`` and ID revision 2 after the cell
+layers of release 1.1 are fixed. It is made from spare gates and existing
+nets, and only wires and vias change.
+
+``rtl/`` stays release 1.1, the source of the cell layers that every later
+release keeps, and ``eco/clear_counters.patch`` holds the change. ``make
+rtl_1_2`` applies the patch to a copy in ``build/rtl_1_2``, which
+``design_1_2.json`` and the release 1.2 sign-off configuration read. This
+keeps release 1.1's RTL, flow, layout and sign-off configuration byte for byte
+as they were, so that the ECO can start from release 1.1's final database as
+the flow builds it, and the change is reviewed as one diff. A full copy of the
+RTL for each release would duplicate 39 files for two changed lines. The
+testbench and the reference model take the register revision from the
+``LLX_REVISION`` define, which only ``design_1_2.json`` sets, so the same bench
+checks both releases.
+
+The patch is found by function, not copied from one run
+(``flow/eco_patch.py``). The script reads release 1.1's routed netlist and
+the kit's Liberty, simulates 4,096 start states in which the access word is
+biased towards ``CONTROL``, ``ID`` and the counters, and finds:
+
+- for each counter, the gate whose output clears all 32 of its flops and the
+  pin on it that carries the core reset (an ``AO21`` with the reset high, or
+  an ``OA21`` with the reset low);
+- the nets that carry the inverted core reset, the inverted decode of a
+  ``CONTROL`` write and the inverted ``CLEAR_COUNTERS`` data bit;
+- for each read data bit that the ID change flips, a net in that bit's cone
+  that reaches no other register and takes the change with one or two gates,
+  and a net that decodes the ``ID`` word.
+
+A clear-all is ORed into the reset pin of the 16 clear gates, since a clear
+and a reset both zero the counter, which takes one ``OAI22`` and one inverter
+for the low-active pins. The script checks the patch on two further sets of
+start states before it writes a plan, and picks the nearest free spares of
+the ``ctrl`` groups. ``flow/eco_metal.tcl`` then rewires the spares and moves
+the loads.
+
+The router rips up neighbours and clock trunks in an incremental route,
+whatever their wire type. The ECO therefore routes in a scratch session from
+the patched DEF (``flow/eco_route.tcl``) in which every other net near the
+patch is a special net, its wires fixed shapes, and only the nets whose pins
+changed are routed. Their wiring is spliced into the patched DEF, where every
+other net keeps release 1.1's wires. Each changed net is rerouted whole on the
+layers that it used before, because the old wire of a moved pin runs on M2
+right over that pin and blocks the new net's access to it.
 
 Power
 -----

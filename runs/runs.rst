@@ -129,3 +129,13 @@ the drawn-width figures are on the router's extraction of the final layout.
      - 0 at every routed stage
      - 212.8 x 276.5 die, 66.34% utilization
      - Release 1.1; Sign-off excerpts
+   * - L: metal-only ECO on run K for CLEAR_COUNTERS and ID revision 2;
+       release 1.2
+     - GDS
+     - +64.2 (drawn width +61.1)
+     - 0
+     - +7.6 (``shift`` +7.6; drawn width ``shift`` +2.4)
+     - 18 nets rerouted alone
+     - 0
+     - 212.8 x 276.5 die, 66.34% utilization, no cell added or moved
+     - Release 1.2; Sign-off excerpts

@@ -426,3 +426,85 @@ the drawn width passes in both modes at SS and FF (setup +61.1 ps, hold
 traced and shifted, no unknown control output, and the hand-off SDC of each
 mode and corner equal to the project's constraints at every endpoint
 (largest difference 0.00 ps, at a port too, in ``func`` at SS and at FF).
+
+Release 1.2
+-----------
+
+``make signoff_1_2`` from a clean checkout of commit 88219d7, with an empty
+home folder, on pinned cores: the flow rebuilt run K (its final DEF equals
+the working build's byte for byte) and then the ECO, run L (its final DEF
+equals the working run's), then ``signoff run signoff/velourite_llx_1_2.toml
+--release -j 10`` ran every check at the release bars in 69 minutes, frozen
+among them. The jitter, power-on and revision runs of the bench at release
+1.2, the two-step equivalence and its self-test, the project's checks on the
+ECO's layout, the hand-off SDC comparison and the hand-off followed. The
+lines as printed, notes left out:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 97 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 157 s
+   PASS  bench        18 of 18 items passed, 193 s
+   PASS  design       14 of 14 items passed, 328 s
+   PASS  coverage     3 of 3 items passed, 358 s
+   PASS  equiv        6 of 6 items passed, 449 s
+   PASS  frozen       11 of 11 items passed, 640 s
+   PASS  placement    4 of 4 items passed, 755 s
+   PASS  crossings    8 of 8 items passed, 824 s
+   PASS  grid         7 of 7 items passed, 881 s
+   PASS  lvs          7 of 7 items passed, 910 s
+   PASS  gatesim      24 of 24 items passed, 977 s
+   PASS  power        6 of 6 items passed, 1120 s
+   PASS  rtl          7 of 7 items passed, 1226 s
+   PASS  parasitics   3 of 3 items passed, 1261 s
+   PASS  electrical   13 of 13 items passed, 1261 s
+   PASS  slack        45 of 45 items passed, 1271 s
+   PASS  corners      11 of 11 items passed, 1271 s
+   PASS  ir           2 of 2 items passed, 1614 s
+   PASS  macros       23 of 23 items passed, 1680 s
+   PASS  routing      6 of 6 items passed, 2001 s
+   PASS  mutants      2 of 2 items passed, 2020 s
+   PASS  drc          3 of 3 items passed, 2044 s
+   PASS  exceptions   3 of 3 items passed, 4116 s
+   PASS  clocks       13 of 13 items passed, 4118 s
+   PASS  constrained  19 of 19 items passed, 4118 s
+   PASS  sdc          25 of 25 items passed, 4120 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 240 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS velourite_llx: 31 passed; not applicable: antenna, rebuilt, levels
+   bench jitter: 0 of 36 runs failed, seeds 1 2 3, 41 s
+   bench power-on: 0 of 3 seeds failed
+   bench revision: 0 unexpected outcomes, 0 runs skipped
+   equivalence: PASS, EQUIVALENT (exit 0) in 32 s
+   equivalence: PASS, EQUIVALENT (exit 0) in 12 s, registers paired
+   equivalence self-test: release 1.1's netlist differs from release 1.2's synthesis, as it must
+   PASS: clock_report
+   PASS: enable_report
+   PASS: drawn_timing
+   PASS: cells report
+   PASS: scan chains, table in build/checks/scan/scan_chains.svh
+   PASS: scan shift, 24 chains
+   PASS: xcheck
+   PASS: hand-off sdc func_slow
+   PASS: hand-off sdc func_fast
+   PASS: hand-off sdc shift_slow
+   PASS: hand-off sdc shift_fast
+   PASS: clock_report
+   PASS: enable_report
+   handoff: 14 files in build/handoff_1_2
+
+Figures of the run: setup_slack_ns 0.064151, hold_slack_ns 0.007612,
+power_mw 315.07, ir_drop_pct 1.61, synth_cells 85321 (release 1.2's
+resynthesized netlist), cells_added 0, cells_removed 0, cells_moved 0,
+cells_resized 0, nets_rerouted 18, wire_length_um 924,275. The record check
+compared them with ``runs/signoff.csv`` before its ``synth_cells`` was
+renewed for release 1.2, all within 2%. Each of the 45 slack items has the
+worst path of release 1.1's run. The other 29, every ``func`` item among
+them, read the same slack; 16 items of ``shift`` mode at ports and resets
+moved by at most 2.8 ps (``removal`` at TT, from +67.1 to
++64.4 ps).
