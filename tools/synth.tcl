@@ -58,6 +58,17 @@ set_dont_touch [get_cells -hierarchical {*u_icg *u_mux *u_select_inv *u_stage1 *
 # Constrain
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Gate the clocks of enabled register banks, for release 1.3
+# CLOCK_GATE_BITS gives the least and most register bits behind one gate.
+# The gates' test enables are tied low here, and the scan stage of the
+# layout joins them to scan_en.
+if {[info exists env(CLOCK_GATE_BITS)] && $env(CLOCK_GATE_BITS) ne ""} {
+  lassign [split $env(CLOCK_GATE_BITS) :] least_bits most_bits
+  unset_dont_use ICGx2_ASAP7_75t_L
+  set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits $least_bits -max_bits $most_bits
+  puts "synthesis: clock gates for $least_bits to $most_bits register bits"
+}
+
 # Synthesize
 synthesize -effort medium -stages $out_dir/stages
 report_results
