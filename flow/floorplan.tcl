@@ -250,6 +250,27 @@ set_io_pin_constraint -pin_names [port_names {lnk_rx_*}] -region right:2-88
 lassign $host_pin_span host_low host_high
 set_io_pin_constraint -pin_names [port_names {hst_dn_* hst_up_* hst_reg_*}] -region left:$host_low-$host_high
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+# Place the pins, or copy them from an earlier release's layout
+# A later release is a drop-in for the chip, so PIN_TCL (written by
+# flow/pins_from_def.py) puts every pin exactly where that layout has it.
+if {[info exists env(PIN_TCL)] && $env(PIN_TCL) ne ""} {
+  set pin_tech [ord::get_db_tech]
+  proc copy_pin {name layer x1 y1 x2 y2} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: no port $name for its copied pin"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$::pin_tech findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+  }
+  source $env(PIN_TCL)
+  puts "floorplan: pins copied from $env(PIN_TCL)"
+} else {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+}
 
 save_stage floorplan

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Write design.json (release 1.1) and design_1_2.json (release 1.2) from the
-RTL and bench file lists."""
+"""Write design.json (release 1.1), design_1_2.json (release 1.2) and
+design_1_3.json (release 1.3) from the RTL and bench file lists."""
 import json
 import pathlib
 import sys
@@ -63,8 +63,18 @@ design_1_2["inc"] = [RELEASE_1_2_RTL]
 design_1_2["bench"]["inc"] = [RELEASE_1_2_RTL]
 design_1_2["bench"]["defines"] = ["LLX_REVISION=2"]
 
+# Release 1.3 is release 1.2's RTL with lp/memory_clock_gates.patch applied
+# by make to a copy under build/rtl_1_3 (lp/lp.mk). The register map is
+# release 1.2's, so the bench runs at revision 2 too.
+RELEASE_1_3_RTL = "build/rtl_1_3/rtl"
+design_1_3 = json.loads(json.dumps(design_1_2))
+design_1_3["files"] = [f.replace("rtl/", RELEASE_1_3_RTL + "/", 1) for f in rtl]
+design_1_3["inc"] = [RELEASE_1_3_RTL]
+design_1_3["bench"]["inc"] = [RELEASE_1_3_RTL]
+
 status = 0
-for name, content in (("design.json", design), ("design_1_2.json", design_1_2)):
+for name, content in (("design.json", design), ("design_1_2.json", design_1_2),
+                      ("design_1_3.json", design_1_3)):
     text = json.dumps(content, indent=2) + "\n"
     target = root / name
     if "--check" in sys.argv:
