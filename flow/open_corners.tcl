@@ -218,7 +218,15 @@ proc driven_net {cell} {
   get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]
 }
 
+# Tell a clock gate below a regional gate by its clock pin
+# Release 1.3 gates memory ports and register banks inside the regions.
+proc is_inner_gate_clock {pin} {
+  expr {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]
+    && [get_property $pin lib_pin_name] eq "CLK"}
+}
+
 # Return the sink pins below a clock net, through the buffers of its tree
+# and the clock gates inside it
 proc tree_sinks {net} {
   set sinks {}
   set queue [list $net]
@@ -226,7 +234,7 @@ proc tree_sinks {net} {
     set queue [lassign $queue current]
     foreach pin [get_pins -quiet -of_objects $current -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
-      if {[is_clock_buffer $cell]} {
+      if {[is_clock_buffer $cell] || [is_inner_gate_clock $pin]} {
         lappend queue [driven_net $cell]
       } else {
         lappend sinks $pin

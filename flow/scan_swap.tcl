@@ -41,6 +41,43 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped flops swapped for scan flops"
 
+# Join the test enable of every synthesized clock gate to scan_en
+# Synthesis ties these low, and shift mode needs every gate open. Tie cells
+# left without a load go.
+set joined 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend ties [$driver getInst]
+      }
+    }
+    $test_enable disconnect
+  }
+  $test_enable connect $scan_enable
+  incr joined
+}
+set removed 0
+foreach tie [lsort -unique $ties] {
+  set output [lindex [lmap term [$tie getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+  set net [$output getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "scan swap: $joined clock gate test enables joined to scan_en, $removed tie cells removed"
+
 global_connect
 
 save_stage scan_swap
