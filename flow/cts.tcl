@@ -108,32 +108,6 @@ foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
 }
 puts "cts: $memory_gates memory clock gates beside their macro pins"
 
-# Put each register bank's clock gate at the centre of its flops
-# Each gate drives its flops directly, at the size that the memory gates take.
-set bank_gates 0
-set bank_clock_pins [dict create]
-foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
-  if {[string match u_gate_* [get_full_name $gate]]} {
-    continue
-  }
-  set loads [get_pins -quiet -of_objects [driven_net $gate] -filter "direction == input"]
-  if {[llength $loads] < 2} {
-    continue
-  }
-  lassign [sink_centroid $loads] x y
-  move_cell $gate $x $y
-  [sta::sta_to_db_inst $gate] swapMaster [[ord::get_db] findMaster $memory_gate_cell]
-  set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
-  set clock_net [get_full_name [get_nets -of_objects $clock_pin]]
-  foreach region $regions {
-    if {$clock_net eq [get_full_name [gate_output_net $region]]} {
-      dict lappend bank_clock_pins $region $clock_pin
-    }
-  }
-  incr bank_gates
-}
-puts "cts: $bank_gates register bank clock gates at the centre of their flops"
-
 # Put the hub in the corridor at the mean height of the taps
 set root_mux [get_cells u_core_clock_mux.u_mux]
 set root_pin [[$block findBTerm core_clk] getBBox]
@@ -206,30 +180,10 @@ detailed_placement
 # Time the trunk with propagated clocks
 read_constraints_after_tree
 
-# Give the bank gates of each region a tree of their own
-# As sinks of the regional tree, the bank gates made the builder delay every
-# other flop by the gate's own delay, and the regional trees reached 400 ps.
-# A buffer at the tap now drives the region's bank gates, its tree is built
-# apart and the two trees are padded to each other below.
-set bank_trees {}
-dict for {region pins} $bank_clock_pins {
-  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins \
-    -location [dict get $taps $region] -buffer_name u_bank_$region -net_name bank_$region]
-  name_buffer $buffer u_bank_$region
-  lappend bank_trees bank_$region
-  puts "cts: $region bank tree for [llength $pins] gates"
-}
-if {[llength $bank_trees] > 0} {
-  detailed_placement
-}
-
 # Roots of the trees below the trunk
 set tree_roots [dict create]
 foreach region $regions {
   dict set tree_roots $region [gate_output_net $region]
-}
-foreach name $bank_trees {
-  dict set tree_roots $name [driven_net [get_cells u_$name]]
 }
 dict set tree_roots free [driven_net [get_cells u_trunk_free]]
 dict set tree_roots lnk [driven_net [get_cells u_lnk_clock_mux.u_mux]]
@@ -241,7 +195,6 @@ set tree_net_names {}
 dict for {tree net} $tree_roots {
   lappend tree_net_names [get_full_name $net]
 }
-
 clock_tree_synthesis -clk_nets $tree_net_names \
   -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL \
   -max_skew 25 -max_sink_slew 75
@@ -309,30 +262,12 @@ foreach net $trunk_nets {
 # buffer and its tree, so the tap arrivals stay as they are.
 # Each pad adds about 25 ps, so a tree within 13 ps of the target gets none.
 set pad_cell BUFx4_ASAP7_75t_L
-# A regional tree's figures leave out its bank tree, which is padded alone
 proc tree_mean {net} {
-  set sinks {}
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    if {[string match u_bank_* [get_full_name [get_cells -of_objects $pin]]]} {
-      continue
-    }
-    if {[is_clock_buffer [get_cells -of_objects $pin]] || [is_inner_gate_clock $pin]} {
-      lappend sinks {*}[tree_sinks [driven_net [get_cells -of_objects $pin]]]
-    } else {
-      lappend sinks $pin
-    }
-  }
-  lindex [arrival_figures $sinks] 2
+  lindex [arrival_figures [tree_sinks $net]] 2
 }
 proc pad_tree {name net location} {
   set pad_count [llength [get_cells -quiet u_pad_${name}_*]]
-  set loads {}
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    if {![string match u_bank_* [get_full_name [get_cells -of_objects $pin]]]} {
-      lappend loads $pin
-    }
-  }
-  set buffer [insert_buffer -buffer_cell $::pad_cell -load_pins $loads -location $location \
+  set buffer [insert_buffer -buffer_cell $::pad_cell -net [get_full_name $net] -location $location \
     -buffer_name u_pad_${name}_$pad_count -net_name pad_${name}_$pad_count]
   name_buffer $buffer u_pad_${name}_$pad_count
 }
@@ -361,18 +296,13 @@ set target 0.0
 foreach region $regions {
   set target [expr {max($target, [tree_mean [gate_output_net $region]])}]
 }
-foreach name $bank_trees {
-  set target [expr {max($target, [tree_mean [driven_net [get_cells u_$name]]])}]
-}
 puts [format "cts: latest regional tree %.1f ps" $target]
 
-set padded [concat $regions $bank_trees free]
+set padded [concat $regions free]
 foreach name $padded {
   for {set pad 0} {$pad < 8} {incr pad} {
     if {$name eq "free"} {
       set driver [get_cells u_trunk_free]
-    } elseif {[string match bank_* $name]} {
-      set driver [get_cells u_$name]
     } else {
       set driver [get_cells u_gate_${name}.u_icg]
     }
@@ -391,7 +321,6 @@ foreach name $padded {
   puts [format "cts: %s tree %.1f ps after %d pads" $name [tree_mean [driven_net $driver]] $pad]
 }
 set_dont_touch [get_cells -quiet u_pad_*]
-set_dont_touch [get_cells -quiet u_bank_*]
 set_dont_touch [get_cells u_trunk_free]
 
 # Balance the link and host trees to the core trees in shift mode
