@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/velourite_llx.toml
 CONFIG_1_2 := signoff/velourite_llx_1_2.toml
+CONFIG_1_3 := signoff/velourite_llx_1_3.toml
 CI_DIR := build/ci
 
 .PHONY: all
@@ -16,8 +17,10 @@ LAYOUT_SPEF ?= $(CHECK_DESIGN)/final.spef
 -include checks/checks.mk
 -include model/model.mk
 -include eco/eco.mk
+-include lp/lp.mk
+-include tests/ctrl_clear/ctrl_clear.mk
 
-.PHONY: design-json lint function ci ci_1_2 signoff handoff flow-gate-selftest signoff_1_2 handoff_1_2
+.PHONY: design-json lint function ci ci_1_2 ci_1_3 signoff handoff flow-gate-selftest signoff_1_2 handoff_1_2 signoff_1_3 handoff_1_3
 
 # Regenerate design.json from the file lists
 design-json:
@@ -51,6 +54,7 @@ ci:
 	$(MAKE) -j 4 handoff_sdc_check TOOL_THREADS=2
 	$(MAKE) handoff_sdc_selftest TOOL_THREADS=2
 	$(MAKE) ci_1_2
+	$(MAKE) ci_1_3
 
 # Release 1.2 in CI: its RTL's function checks, the ECO on the layout just
 # built, its equivalence, the frozen layers and the project's checks
@@ -64,6 +68,20 @@ ci_1_2:
 	signoff run $(CONFIG_1_2) --only frozen --out $(CI_DIR)/frozen_1_2
 	$(MAKE) eco_checks
 	$(MAKE) -f tb/bench.mk bench_revision
+	$(MAKE) ctrl_clear ctrl_clear_selftest
+
+# Release 1.3 in CI: its RTL's function checks, the counter clear unit test,
+# its layout through routing with the early checks, and the frozen pins and
+# outline against the release 1.2 layout just built
+ci_1_3:
+	$(MAKE) rtl_1_3
+	signoff run $(CONFIG_1_3) --only lock,design,bench,coverage -j 4 --out $(CI_DIR)/function_1_3
+	$(MAKE) ctrl_clear ctrl_clear_selftest RTL_DIR=$(RTL_1_3_DIR)/rtl
+	$(MAKE) place_1_3
+	signoff run $(CONFIG_1_3) --early $(LP_DIR)/placed.def --out $(CI_DIR)/early_1_3
+	$(MAKE) final_1_3
+	$(MAKE) lp_pins_check
+	signoff run $(CONFIG_1_3) --only frozen --out $(CI_DIR)/frozen_1_3
 
 # Show the flow gate failing on bad logs
 flow-gate-selftest:
@@ -98,6 +116,37 @@ signoff_1_2: final
 
 handoff_1_2: final
 	$(MAKE) eco_handoff
+
+# Whole sign-off of release 1.3, a new layout with memory clock gates in
+# release 1.2's outline and pins, at the release bars, with the project's
+# checks and the hand-off. Release 1.1's layout (eight threads) and release
+# 1.3's (seven) are built side by side, each at the thread count of its
+# recorded run, then the release 1.2 ECO that gives the frozen start.
+LP_CPUS ?= 8-14
+LP_THREADS ?= 7
+signoff_1_3:
+	$(MAKE) rtl_1_3
+	mkdir -p build
+	$(MAKE) final TOOL_CPUS=0-7 BACK_END_CPUS=0-7 TOOL_THREADS=8 > build/signoff_1_3_base.log 2>&1 & base=$$!; \
+	$(MAKE) final_1_3 TOOL_CPUS=$(LP_CPUS) BACK_END_CPUS=$(LP_CPUS) TOOL_THREADS=$(LP_THREADS); status=$$?; \
+	wait $$base || { tail -20 build/signoff_1_3_base.log; exit 1; }; exit $$status
+	$(MAKE) eco_final synth_1_2
+	$(MAKE) lp_pins_check
+	$(MAKE) views BUILD_DIR=$(LP_DIR) -o $(LP_DIR)/final.gds
+	signoff run $(CONFIG_1_3) --release -j 10 --out build/signoff/velourite_llx_1_3
+	$(MAKE) lp_power_breakdown
+	$(MAKE) -f tb/jitter.mk bench_jitter JITTER_DESIGN=design_1_3.json
+	$(MAKE) -f tb/bench.mk bench_power_on BENCH_DESIGN=design_1_3.json
+	$(MAKE) -f tb/bench.mk bench_revision REVISION_NETLIST=$(LP_DIR)/final.v
+	$(MAKE) ctrl_clear ctrl_clear_selftest RTL_DIR=$(RTL_1_3_DIR)/rtl
+	$(MAKE) lp_equivalence lp_equivalence_selftest
+	$(MAKE) lp_checks
+	$(MAKE) lp_handoff_sdc_check
+	$(MAKE) lp_handoff
+
+handoff_1_3:
+	$(MAKE) final_1_3
+	$(MAKE) lp_handoff
 
 # Hand-off views: GDS, LEF, Liberty, netlist, both readings of the SPEF, the
 # stand-alone SDC of each mode and corner, and the trunk and enable reports

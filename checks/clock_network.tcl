@@ -129,6 +129,7 @@ proc trace_core_clock {} {
   set ::sinks {}
   set ::tree_cells 0
   set ::other_loads {}
+  set ::inner_gates {}
   set largest_fanout 0
   set pending [list [list $root_net trunk]]
   set seen {}
@@ -177,7 +178,16 @@ proc trace_core_clock {} {
           continue
         }
         if {[string match ICG* [$master getName]]} {
-          lappend ::other_loads "$pin_name (extra gate)"
+          if {$region eq "trunk" || [[$iterm getMTerm] getName] ne "CLK"} {
+            lappend ::other_loads "$pin_name (extra gate)"
+            continue
+          }
+          lappend ::inner_gates $name
+          incr clock_pins
+          set gated_net [output_net $inst]
+          if {$gated_net ne "NULL"} {
+            lappend pending [list $gated_net $region]
+          }
           continue
         }
         lappend ::sinks [list $pin_name $region flop]
@@ -204,8 +214,48 @@ proc trace_core_clock {} {
   if {[llength $::sinks] == 0} {
     check_abort "the core clock reaches no flop or macro"
   }
-  puts "clock network: [llength $::sinks] sinks, $::tree_cells tree cells, largest fanout $largest_fanout"
+  puts "clock network: [llength $::sinks] sinks, $::tree_cells tree cells, [llength $::inner_gates] gates inside regions, largest fanout $largest_fanout"
   return $largest_fanout
+}
+
+# List the gates inside regions whose test enable is not scan_en
+# The test enable may reach scan_en through the buffers of its tree.
+proc gates_off_scan_enable {} {
+  set off {}
+  foreach name $::inner_gates {
+    set net [[[ord::get_db_block] findInst $name] findITerm SE]
+    set net [$net getNet]
+    set reached 0
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] scan_en] >= 0} {
+        set reached 1
+        break
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![is_tree_cell [$driver getMaster]]} {
+        break
+      }
+      set input ""
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input [$iterm getNet]
+        }
+      }
+      set net $input
+      if {$net eq ""} {
+        break
+      }
+    }
+    if {!$reached} {
+      lappend off $name
+    }
+  }
+  return $off
 }
 
 # Share of core clock flops behind a regional gate

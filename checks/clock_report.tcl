@@ -125,6 +125,10 @@ if {$unclocked_count > 0} {
 if {[llength $other_loads] > 0} {
   lappend misses "the core clock reaches [llength $other_loads] pins that are not clock pins, such as [lindex $other_loads 0]"
 }
+set gates_off [gates_off_scan_enable]
+if {[llength $gates_off] > 0} {
+  lappend misses "[llength $gates_off] clock gates inside regions have a test enable that is not scan_en, such as [lindex $gates_off 0]"
+}
 
 # Write the report
 set lines {}
@@ -167,6 +171,7 @@ foreach region $table_rows {
 lappend lines "earliest sink [string map {\\ {}} $earliest_pin]"
 lappend lines "latest sink [string map {\\ {}} $latest_pin]"
 lappend lines "gated flops $gated_flops of $core_flops core clock flops"
+lappend lines "clock gates inside regions [llength $inner_gates], test enables on scan_en [expr {[llength $inner_gates] - [llength $gates_off]}]"
 lappend lines ""
 lappend lines "Targets"
 lappend lines [format "%-24s %10s %16s %7s" figure measured limit result]

@@ -463,7 +463,7 @@ has:
      - 0x4C4C5801
      -
    * - 2
-     - 1.2
+     - 1.2, 1.3
      - 0x4C4C5802
      - ``CONTROL.CLEAR_COUNTERS``
 
@@ -598,3 +598,44 @@ a started link lives in the ``lnk_clk`` domain and is random until
 value of ``LINK_HELD`` after it is free; no DLLP has left the block by then, so
 either value is safe. A register access or a descriptor still crossing when
 ``hst_rst_n`` falls may or may not take effect.
+
+Clocks and memories
+-------------------
+
+Each memory port takes its clock from the regional gate of the region that
+uses it, or from ``lnk_clk`` for the link ends of the link FIFOs. From release
+1.3 on, every memory clock pin also has a clock gate of its own, in the
+memory's wrapper, that passes a clock edge only in a cycle with an access on
+that port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memories
+     - Port clock
+     - Gate enable
+   * - replay data and framing (``llx_sram_256x128``, ``llx_sram_256x64``)
+     - ``tx`` gate
+     - bank access (write or replay read)
+   * - tag table and byte counts (``llx_sram_256x64``, ``llx_sram_256x32``)
+     - ``rx`` gate
+     - bank access (lookup, allocation or write-back)
+   * - reference queues (``llx_regfile_128x64``), write port
+     - ``gen`` gate
+     - entry write
+   * - reference queues, read port
+     - ``rx`` gate
+     - entry read
+   * - transmit FIFO (``llx_regfile_64x64``), write and read port
+     - ``fifo`` gate, ``lnk_clk``
+     - beat write, beat read
+   * - receive FIFO, write and read port
+     - ``lnk_clk``, ``fifo`` gate
+     - beat write, beat read
+
+A port's read data appears in the cycle after its access, as before, and
+holds until the next access of that port, so the function, the ports and the
+register map are those of release 1.2. In shift mode ``scan_en`` opens every
+memory clock gate, as it opens the regional gates. The core clock's insertion
+and skew limits apply at the memory clock pins, after these gates.
+
