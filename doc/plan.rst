@@ -893,6 +893,106 @@ other net keeps release 1.1's wires. Each changed net is rerouted whole on the
 layers that it used before, because the old wire of a moved pin runs on M2
 right over that pin and blocks the new net's access to it.
 
+Memory clock gates
+------------------
+
+Release 1.3 lowers the block's power at the same workload, outline, pins and
+timing as release 1.2. Sign-off's power check on release 1.2's layout (run
+L) gives 315.07 mW, of which 92.0 mW is the specification's SRAM power
+added for each macro, and 164 mW is the internal power of the 66 macro clock
+pins (``runs/power_1_2.txt``). The kit's macro Liberty charges 1.345 pJ for
+every rising and every falling clock edge at a macro clock pin, whether the
+port is enabled or not, so a pin draws about 3.0 mW at the core clock. Flop
+clock pins and state take 26.8 mW, the clock tree 12.3 mW, other logic 14.1
+mW and leakage 5.6 mW. The workload's activity at each macro shows how
+seldom most ports are used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memories
+     - Clock edges at the pin
+     - Edges with an access
+   * - replay data and framing
+     - 80%
+     - 34%
+   * - tag table and byte counts
+     - 80%
+     - under 1%
+   * - reference queues, both ports
+     - 77 to 80%
+     - 4%
+   * - link FIFOs, core ports
+     - 81%
+     - 70%
+   * - link FIFOs, link ports
+     - 100%
+     - 77%
+
+Clocking every macro pin only on an access would take its pins from 163 to
+87 mW, which alone brings the block under the 268 mW target. Each memory
+wrapper (``llx_sram_*``, ``llx_regfile_*``) therefore puts an
+``llx_clock_gate`` in front of each macro clock pin, enabled by that port's
+access, the same signal that drives the macro's enable. The macro models hold
+their outputs while not enabled, so the function does not change, and the
+gates' test enable is ``scan_en`` as at the regional gates. The gates sit
+behind the regional gates, so the gated flop share stays as it was.
+
+In layout each memory gate is placed beside its macro's clock pin and takes
+``ICGx5``. Left to the placer, the gates sat near ``scan_en`` and their
+enables, up to 80 um from the macro, and the RTL's ``ICGx2`` took 85 ps and
+gave a 150 ps edge into the 25 fF macro clock pin at SS. At ``ICGx5`` beside
+the pin the gate takes about 53 ps and the edge is 65 ps at SS. The tree
+builder balances the regional trees to the macro pins behind the gates, so
+the insertion at the latest sink rose from 314.4 to 337.3 ps and the skew
+from 26.4 to 37.3 ps, within the 380 and 60 ps limits (trunk report of run
+M, SS).
+
+Register bank gates
+~~~~~~~~~~~~~~~~~~~
+
+Synthesis can also turn register enables into clock gates
+(``CLOCK_GATE_BITS`` in ``lp/lp.mk``). At banks of 8 to 16 bits it gates
+7,855 of the 20,151 register bits with 626 gates. Flop clock pins and state
+are 26.8 mW in all, so these gates could save a few milliwatts at most. Every
+layout tried with them missed the 380 ps insertion limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Latest regional tree
+     - Cause
+   * - gates at ``ICGx2`` as sinks of the regional trees, no tree behind
+     - 366 ps at the tree stage; 184 to 230 ps edges at the flops
+     - each gate drove up to 16 flops spread over its region
+   * - each gate's net on a tree of its own
+     - 400 ps at the tree stage
+     - the builder does not balance a listed gated net against the rest
+   * - gates at ``ICGx5`` at the centre of their flops, no tree behind
+     - 360 ps at the tree stage, 412.8 ps insertion after global route
+     - the builder delayed every other flop of a region by a gate's delay
+   * - one buffer at each tap driving the region's bank gates, its tree
+       built apart and padded to the regional tree
+     - 520 to 620 ps at the tree stage
+     - the bank trees came out far later than the regional trees
+
+Release 1.3 therefore gates the memory ports alone. The memory gates reach
+the target with margin, and the register bank gates stay an open item.
+
+RTL revisions
+~~~~~~~~~~~~~
+
+Three RTL revisions are kept as one tree and a chain of patches. ``rtl/`` is
+release 1.1, ``eco/clear_counters.patch`` makes release 1.2 from it
+(``make rtl_1_2``) and ``lp/memory_clock_gates.patch`` makes release 1.3 from
+release 1.2 (``make rtl_1_3``). Release 1.0 is rebuilt from its own commit.
+Each release's RTL, flow input and sign-off configuration therefore stay byte
+for byte as they were signed off, release 1.2's ECO still starts from the
+layout that release 1.1's RTL gives, and each change is reviewed as one diff.
+Copies of the whole RTL for each release would repeat 39 files for changes of
+a few lines, and a change to one copy would not reach the others.
+
 Power
 -----
 

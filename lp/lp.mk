@@ -56,7 +56,7 @@ lp_pins_check: $(ECO_DIR)/final/velourite_llx.def flow/pins_from_def.py
 LP_FINAL_MAKE = $(MAKE) BUILD_DIR=$(LP_DIR) CHECK_DESIGN=$(LP_DIR) -o $(LP_DIR)/final.gds -o $(LP_DIR)/synth/velourite_llx.v
 LP_HANDOFF_DIR := build/handoff_1_3
 
-.PHONY: lp_checks lp_handoff_sdc_check lp_handoff lp_images lp_power_breakdown
+.PHONY: lp_checks lp_handoff_sdc_check lp_handoff lp_images lp_power_breakdown lp_clock_report_selftest
 
 lp_checks:
 	$(LP_FINAL_MAKE) checks
@@ -79,3 +79,16 @@ lp_power_breakdown:
 	python3 scripts/power_breakdown.py $(LP_SIGNOFF_DIR) --label "release 1.3" --json $(LP_DIR)/power_breakdown.json \
 	  > $(LP_DIR)/power_breakdown.txt
 	@head -14 $(LP_DIR)/power_breakdown.txt
+
+# Show the clock report failing on a memory clock gate whose test enable is
+# cut from scan_en
+LP_SELFTEST_DIR = $(LP_DIR)/clock_selftest
+lp_clock_report_selftest:
+	@mkdir -p $(LP_SELFTEST_DIR)
+	sed 's/ ( u_tx\.u_replay\.g_bank\\\[0\\\]\.u_framing\.u_clock_gate\.u_icg SE )//' $(LP_DIR)/final.def \
+	  > $(LP_SELFTEST_DIR)/gate_off_scan_enable.def
+	! $(MAKE) -f checks/checks.mk clock-report LAYOUT_DEF=$(LP_SELFTEST_DIR)/gate_off_scan_enable.def \
+	  LAYOUT_SPEF=$(LP_DIR)/final.spef CHECK_BUILD=$(LP_SELFTEST_DIR) CHECK_MODES=func CHECK_CORNERS=ss \
+	  > $(LP_SELFTEST_DIR)/clock_report.log 2>&1
+	grep -q "1 clock gates inside regions have a test enable that is not scan_en" $(LP_SELFTEST_DIR)/clock_report.log
+	@echo "clock report self-test: failed as expected on a memory gate off scan_en"
