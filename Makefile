@@ -140,7 +140,7 @@ signoff_1_3:
 	$(MAKE) -f tb/bench.mk bench_revision REVISION_NETLIST=$(LP_DIR)/final.v
 	$(MAKE) ctrl_clear ctrl_clear_selftest RTL_DIR=$(RTL_1_3_DIR)/rtl
 	$(MAKE) lp_equivalence lp_equivalence_selftest
-	$(MAKE) lp_checks
+	$(MAKE) lp_checks lp_clock_report_selftest
 	$(MAKE) lp_handoff_sdc_check
 	$(MAKE) lp_handoff
 
