@@ -124,6 +124,8 @@ handoff_1_2: final
 # recorded run, then the release 1.2 ECO that gives the frozen start.
 LP_CPUS ?= 8-14
 LP_THREADS ?= 7
+# --record as well renews release 1.3's rows of runs/signoff.csv
+SIGNOFF_1_3_FLAGS ?= --release
 signoff_1_3:
 	$(MAKE) rtl_1_3
 	mkdir -p build
@@ -133,7 +135,7 @@ signoff_1_3:
 	$(MAKE) eco_final synth_1_2
 	$(MAKE) lp_pins_check
 	$(MAKE) views BUILD_DIR=$(LP_DIR) -o $(LP_DIR)/final.gds
-	signoff run $(CONFIG_1_3) --release -j 10 --out build/signoff/velourite_llx_1_3
+	signoff run $(CONFIG_1_3) $(SIGNOFF_1_3_FLAGS) -j 10 --out build/signoff/velourite_llx_1_3
 	$(MAKE) lp_power_breakdown
 	$(MAKE) -f tb/jitter.mk bench_jitter JITTER_DESIGN=design_1_3.json
 	$(MAKE) -f tb/bench.mk bench_power_on BENCH_DESIGN=design_1_3.json
