@@ -45,6 +45,7 @@ proc read_kit_lefs {} {
 proc read_kit_liberty {corner} {
   switch -- $corner {
     ss { set tag SS }
+    tt { set tag TT }
     ff { set tag FF }
     default { check_abort "unknown corner $corner" }
   }

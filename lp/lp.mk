@@ -92,3 +92,15 @@ lp_clock_report_selftest:
 	  > $(LP_SELFTEST_DIR)/clock_report.log 2>&1
 	grep -q "1 clock gates inside regions have a test enable that is not scan_en" $(LP_SELFTEST_DIR)/clock_report.log
 	@echo "clock report self-test: failed as expected on a memory gate off scan_en"
+
+# Leakage of release 1.2's and release 1.3's layouts at SS and TT, which the
+# power target does not count
+.PHONY: lp_leakage
+lp_leakage:
+	@mkdir -p $(LP_DIR)
+	@for layout in $(ECO_DIR) $(LP_DIR); do for corner in ss tt; do \
+	  CHECK_DEF=$$layout/final/velourite_llx.def CHECK_CORNER=$$corner $(CHECK_PNR) checks/leakage.tcl 2>&1 \
+	    | grep -E "^leakage:|^(Sequential|Combinational|Macro|Total) "; \
+	done; done > $(LP_DIR)/leakage.txt
+	@test $$(grep -c "^Total" $(LP_DIR)/leakage.txt) -eq 4 || { cat $(LP_DIR)/leakage.txt; echo "lp leakage: FAIL, a corner gave no total"; exit 1; }
+	@cat $(LP_DIR)/leakage.txt
