@@ -139,3 +139,13 @@ the drawn-width figures are on the router's extraction of the final layout.
      - 0
      - 212.8 x 276.5 die, 66.34% utilization, no cell added or moved
      - Release 1.2; Sign-off excerpts
+   * - M: memory clock gates, a new layout in release 1.2's outline and
+       pins; release 1.3
+     - GDS
+     - +88.5 (drawn width +84.4)
+     - 0
+     - +9.2 (``shift`` +9.2; drawn width ``shift`` +3.0)
+     - 0
+     - 0
+     - 212.8 x 276.5 die, 66.14% utilization, 237.71 mW
+     - Release 1.3
