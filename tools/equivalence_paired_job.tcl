@@ -59,6 +59,9 @@ puts $job "registers: paired"
 puts $job "clock: [quoted {core_clk lnk_clk hst_clk scan_clk}]"
 puts $job "control_rule: off"
 puts $job "constants: {scan_en: 0}"
+if {[info exists env(EQUIVALENCE_CLOCK_GATES)] && $env(EQUIVALENCE_CLOCK_GATES) ne ""} {
+  puts $job "clock_gates: $env(EQUIVALENCE_CLOCK_GATES)"
+}
 puts $job "threads: $threads"
 puts $job "budget_wall_s: $budget"
 puts $job "report_json: report.json"
