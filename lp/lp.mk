@@ -104,3 +104,99 @@ lp_leakage:
 	done; done > $(LP_DIR)/leakage.txt
 	@test $$(grep -c "^Total" $(LP_DIR)/leakage.txt) -eq 4 || { cat $(LP_DIR)/leakage.txt; echo "lp leakage: FAIL, a corner gave no total"; exit 1; }
 	@cat $(LP_DIR)/leakage.txt
+
+# Equivalence of release 1.3's layout to release 1.2's RTL
+# The chain has three links. The layout's netlist is proved equal to a
+# synthesis of release 1.3's RTL without register clock gates, register by
+# register, with every clock gate taken as an enable. That synthesis is proved
+# equal to release 1.2's RTL with its own stages as hints, the macros read as
+# shells whose clock gate the reference holds in front of each macro. Each
+# shell is proved equal to its plain macro around the model in macros/.
+LP_NETLIST ?= $(wildcard $(LP_DIR)/final.v)
+LP_PIVOT_DIR = $(LP_DIR)/equivalence_pivot
+LP_LAYOUT_NETLIST = $(LP_DIR)/equivalence_netlist/layout.v
+LP_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64
+LP_EQUIVALENCE_MAKE = $(MAKE) BUILD_DIR=$(LP_DIR) EQUIVALENCE_MACROS="$(LP_MACROS)" \
+  EQUIVALENCE_GATED_SHELLS=lp/macros_gated.v EQUIVALENCE_PLAIN_SHELLS=lp/macros_plain.v \
+  EQUIVALENCE_BOXES=lp/macros_box.v EQUIVALENCE_MODEL_DIR=macros
+
+# Name each shell's gates as release 1.3's wrappers name theirs
+LP_GATE_NAMES := u_macro.u_icg=u_clock_gate.u_icg u_macro.u_write_icg=u_write_clock_gate.u_icg \
+  u_macro.u_read_icg=u_read_clock_gate.u_icg
+
+.PHONY: lp_equivalence lp_equivalence_selftest
+
+# Release 1.3's RTL synthesized without register clock gates
+$(LP_PIVOT_DIR)/velourite_llx.v: $(RTL_1_3_DIR)/patched constraints/func.sdc tools/synth.tcl
+	@mkdir -p $(LP_PIVOT_DIR)
+	@echo "synthesis: release 1.3 without register clock gates, for the equivalence chain"
+	RTL_DIR=$(RTL_1_3_DIR)/rtl CLOCK_GATE_BITS= $(call run_synthesis,$(LP_PIVOT_DIR),constraints/func.sdc)
+	@grep -E "FLOW-040" $(LP_PIVOT_DIR)/synth.log
+
+lp_equivalence: $(RTL_1_2_DIR)/patched $(RTL_1_3_DIR)/patched
+	$(MAKE) $(LP_PIVOT_DIR)/velourite_llx.v TOOL_CPUS=$(EQUIVALENCE_CPUS) TOOL_THREADS=$(EQUIVALENCE_THREADS)
+	$(LP_EQUIVALENCE_MAKE) equivalence_layout_netlist EQUIVALENCE_NETLIST=$(LP_NETLIST) \
+	  EQUIVALENCE_LAYOUT_NETLIST=$(LP_LAYOUT_NETLIST)
+	$(LP_EQUIVALENCE_MAKE) equivalence_paired EQUIVALENCE_GATES_AS_ENABLES=1 \
+	  EQUIVALENCE_GOLDEN=$(LP_PIVOT_DIR)/velourite_llx.v EQUIVALENCE_NETLIST=$(LP_LAYOUT_NETLIST) \
+	  EQUIVALENCE_PAIRED_DIR=$(LP_DIR)/equivalence_paired
+	$(LP_EQUIVALENCE_MAKE) equivalence_gates FLOW_RTL="$(RTL_1_2)" EQUIVALENCE_GATE_NAMES="$(LP_GATE_NAMES)" \
+	  EQUIVALENCE_NETLIST=$(LP_PIVOT_DIR)/velourite_llx.v EQUIVALENCE_HINTS=$(LP_PIVOT_DIR)/stages
+	$(LP_EQUIVALENCE_MAKE) equivalence_macros
+	@echo "lp equivalence: the layout of $(LP_DIR) equals release 1.2's RTL"
+
+# Show the first two links failing on a netlist whose read clock gate of
+# LP_SELFTEST_RAM takes the write enable, and the last on a shell whose read
+# clock gate does the same
+LP_SELFTEST_DIR = $(LP_DIR)/equivalence_selftest
+LP_SELFTEST_RAM ?= u_tx_fifo.g_slice[0].u_ram
+LP_SELFTEST_MACRO ?= fakeregfile_64x64
+
+# Join a read clock gate's enable pin to the write gate's enable net
+LP_SWAP_ENABLE = awk -v ram='$(LP_SELFTEST_RAM)' ' \
+  FNR == NR { \
+    if (index($$0, "\\" ram ".u_write_clock_gate.u_icg ")) write_gate = 1; \
+    if (write_gate && match($$0, /\.ENA\([^)]*\)/)) { enable = substr($$0, RSTART, RLENGTH); write_gate = 0; }; \
+    next; \
+  } \
+  { \
+    if (index($$0, "\\" ram ".u_read_clock_gate.u_icg ")) read_gate = 1; \
+    if (read_gate && enable != "" && match($$0, /\.ENA\([^)]*\)/)) { \
+      $$0 = substr($$0, 1, RSTART - 1) enable substr($$0, RSTART + RLENGTH); read_gate = 0; swapped++; \
+    }; \
+    print; \
+  } \
+  END { exit swapped != 1 }'
+
+lp_equivalence_selftest: $(RTL_1_2_DIR)/patched $(RTL_1_3_DIR)/patched
+	@rm -rf $(LP_SELFTEST_DIR)
+	@mkdir -p $(LP_SELFTEST_DIR)
+	$(MAKE) $(LP_PIVOT_DIR)/velourite_llx.v TOOL_CPUS=$(EQUIVALENCE_CPUS) TOOL_THREADS=$(EQUIVALENCE_THREADS)
+	$(LP_EQUIVALENCE_MAKE) equivalence_layout_netlist EQUIVALENCE_NETLIST=$(LP_NETLIST) \
+	  EQUIVALENCE_LAYOUT_NETLIST=$(LP_LAYOUT_NETLIST)
+
+# Make the bad netlists and the bad shell
+	$(LP_SWAP_ENABLE) $(LP_LAYOUT_NETLIST) $(LP_LAYOUT_NETLIST) > $(LP_SELFTEST_DIR)/layout_swapped.v
+	$(LP_SWAP_ENABLE) $(LP_PIVOT_DIR)/velourite_llx.v $(LP_PIVOT_DIR)/velourite_llx.v > $(LP_SELFTEST_DIR)/pivot_swapped.v
+	sed '/u_read_icg/s/\.ENA(ren_in)/.ENA(wen_in)/' lp/macros_gated.v > $(LP_SELFTEST_DIR)/macros_gated_swapped.v
+	@! cmp -s lp/macros_gated.v $(LP_SELFTEST_DIR)/macros_gated_swapped.v
+
+# Run each link on its bad input
+	-$(LP_EQUIVALENCE_MAKE) equivalence_paired EQUIVALENCE_GATES_AS_ENABLES=1 \
+	  EQUIVALENCE_GOLDEN=$(LP_PIVOT_DIR)/velourite_llx.v EQUIVALENCE_NETLIST=$(LP_SELFTEST_DIR)/layout_swapped.v \
+	  EQUIVALENCE_PAIRED_DIR=$(LP_SELFTEST_DIR)/paired > $(LP_SELFTEST_DIR)/paired.log 2>&1
+	-$(LP_EQUIVALENCE_MAKE) equivalence_gates FLOW_RTL="$(RTL_1_2)" EQUIVALENCE_GATE_NAMES="$(LP_GATE_NAMES)" \
+	  EQUIVALENCE_NETLIST=$(LP_SELFTEST_DIR)/pivot_swapped.v EQUIVALENCE_HINTS=$(LP_PIVOT_DIR)/stages \
+	  EQUIVALENCE_GATES_DIR=$(LP_SELFTEST_DIR)/gates > $(LP_SELFTEST_DIR)/gates.log 2>&1
+	-$(LP_EQUIVALENCE_MAKE) equivalence_macro_$(LP_SELFTEST_MACRO) \
+	  EQUIVALENCE_GATED_SHELLS=$(LP_SELFTEST_DIR)/macros_gated_swapped.v \
+	  EQUIVALENCE_MACROS_DIR=$(LP_SELFTEST_DIR)/macros > $(LP_SELFTEST_DIR)/macros.log 2>&1
+
+# Pass only if each link found a difference
+	@for link in paired gates macros; do \
+	  $(call equivalence_first_difference,$(LP_SELFTEST_DIR)/$$link); \
+	  grep -q "^equivalence: FAIL, NOT-EQUIVALENT" $(LP_SELFTEST_DIR)/$$link.log \
+	    || { tail -5 $(LP_SELFTEST_DIR)/$$link.log; echo "lp equivalence self-test: FAIL, the $$link link did not find the swapped enable"; exit 1; }; \
+	  echo "lp equivalence self-test: the $$link link finds the swapped enable"; \
+	done
+	@echo "lp equivalence self-test: every link fails on its bad input, as it must"
