@@ -948,6 +948,17 @@ the insertion at the latest sink rose from 314.4 to 337.3 ps and the skew
 from 26.4 to 37.3 ps, within the 380 and 60 ps limits (trunk report of run
 M, SS).
 
+A macro's clock pin behind its gate differs from the plain clock, and the
+equivalence checker compares macros only at their pins, so release 1.3's
+netlist is proved equal to release 1.2's RTL in three links (``make
+lp_equivalence``). The layout's netlist equals a synthesis of release 1.3's
+RTL register by register, with clock gates taken as enables. That synthesis
+equals release 1.2's RTL in which each macro is a shell, a clock gate on the
+macro's own enable in front of a box. Each shell equals the plain macro around
+the model in ``macros/``, which ignores a clock edge without an access. The
+last link holds for the models only, so the proof rests on the real macros
+ignoring such an edge too, as their enables say.
+
 Register bank gates
 ~~~~~~~~~~~~~~~~~~~
 

@@ -338,6 +338,24 @@ The project's checks pass on run M: the trunk and enable reports in both
 modes at SS and FF, timing at the drawn width, cells and utilization, the
 shift simulation through all 24 chains and the four-state run through reset.
 
+Function and equivalence
+------------------------
+
+The locked bench passes on release 1.3's RTL (18 of 18 runs, coverage 3 of
+3), in gate simulation of the routed netlist (24 of 24) and in the power-on
+runs (seeds 1, 4, 11); the jitter build passes 36 of 36 runs; the revision
+runs give no unexpected outcome with release 1.3's routed netlist at revision
+2; the unit test of the counter clear passes on release 1.3's RTL and fails on
+its mutant. Sign-off's equiv and rtl checks pass on release 1.3's own RTL and
+netlist (rtl: 281 of 66,466 points rest on random cycles, the LCRC partial
+sums, as in release 1.2). ``make lp_equivalence`` proves the routed netlist
+equal to release 1.2's RTL in three links, each EQUIVALENT, and ``make
+lp_equivalence_selftest`` shows each link finding a read gate that takes the
+write enable (the plan, Memory clock gates). The last link proves the macro
+behaviour for the models in ``macros/`` only; glitches on gated clocks and
+shift mode are outside these proofs, and the trunk report checks each gate's
+test enable instead.
+
 What was tried and failed
 -------------------------
 
