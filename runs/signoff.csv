@@ -17,3 +17,17 @@ velourite_llx,setup_slack_ns,0.064151
 velourite_llx,synth_cells,85321
 velourite_llx,timed_endpoints,88826
 velourite_llx,wire_length_um,924163
+velourite_llx-lp,bench_cycles,6611
+velourite_llx-lp,bench_link_rx_gbytes_per_s,64
+velourite_llx-lp,bench_link_tx_gbytes_per_s,64
+velourite_llx-lp,bench_rx_gbytes_per_s,71.04
+velourite_llx-lp,bench_tx_gbytes_per_s,71.04
+velourite_llx-lp,excepted_endpoints,794
+velourite_llx-lp,exceptions,24
+velourite_llx-lp,hold_slack_ns,0.009249
+velourite_llx-lp,max_delays_ns,0.8
+velourite_llx-lp,period_ns,0.9009
+velourite_llx-lp,power_mw,237.715
+velourite_llx-lp,setup_slack_ns,0.088511
+velourite_llx-lp,synth_cells,84837
+velourite_llx-lp,wire_length_um,913201
