@@ -7,7 +7,11 @@ built on seven pinned threads in a working folder (``build/lp_mem``) and
 again from a clean checkout for the release run (``make signoff_1_3``). Its
 figures below are from the working run's sign-off (every check but the
 function group, DRC, LVS, mutants and faults) and the project's checks,
-unless a line names the release run.
+unless a line names the release run. The release run rebuilt run M's final
+DEF byte for byte from a clean checkout, and its sign-off passed every check
+but record, which found four figures without a row in ``runs/signoff.csv``
+(Sign-off excerpts, Release 1.3), so release 1.3 is not yet signed off. Its
+power breakdown equals run M's line for line.
 
 Where the power went
 --------------------
