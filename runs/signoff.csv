@@ -22,6 +22,9 @@ velourite_llx-lp,bench_link_rx_gbytes_per_s,64
 velourite_llx-lp,bench_link_tx_gbytes_per_s,64
 velourite_llx-lp,bench_rx_gbytes_per_s,71.04
 velourite_llx-lp,bench_tx_gbytes_per_s,71.04
+velourite_llx-lp,cell_area_um2,15815.5
+velourite_llx-lp,core_area_um2,58311.5
+velourite_llx-lp,die_area_um2,58838.8
 velourite_llx-lp,excepted_endpoints,794
 velourite_llx-lp,exceptions,24
 velourite_llx-lp,hold_slack_ns,0.009249
@@ -30,4 +33,5 @@ velourite_llx-lp,period_ns,0.9009
 velourite_llx-lp,power_mw,237.715
 velourite_llx-lp,setup_slack_ns,0.088511
 velourite_llx-lp,synth_cells,84837
+velourite_llx-lp,timed_endpoints,88958
 velourite_llx-lp,wire_length_um,913201
