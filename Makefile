@@ -124,7 +124,9 @@ handoff_1_2: final
 # recorded run, then the release 1.2 ECO that gives the frozen start.
 LP_CPUS ?= 8-14
 LP_THREADS ?= 7
-# --record as well renews release 1.3's rows of runs/signoff.csv
+# SIGNOFF_1_3_FLAGS=--record renews release 1.3's rows of runs/signoff.csv
+# instead; the command takes --record only outside a release run, and a
+# recording run must hold every check that gives a recorded figure
 SIGNOFF_1_3_FLAGS ?= --release
 signoff_1_3:
 	$(MAKE) rtl_1_3
