@@ -19,6 +19,10 @@ LAYOUT_SPEF ?= $(CHECK_DESIGN)/final.spef
 -include eco/eco.mk
 -include lp/lp.mk
 -include tests/ctrl_clear/ctrl_clear.mk
+-include tests/reset_sync/reset_sync.mk
+-include tests/clock_hold/clock_hold.mk
+-include tests/gen_busy/gen_busy.mk
+-include tests/memory_gates/memory_gates.mk
 
 .PHONY: design-json lint function ci ci_1_2 ci_1_3 signoff handoff flow-gate-selftest signoff_1_2 handoff_1_2 signoff_1_3 handoff_1_3
 
@@ -69,14 +73,20 @@ ci_1_2:
 	$(MAKE) eco_checks
 	$(MAKE) -f tb/bench.mk bench_revision
 	$(MAKE) ctrl_clear ctrl_clear_selftest
+	$(MAKE) $(UNIT_TESTS)
 
-# Release 1.3 in CI: its RTL's function checks, the counter clear unit test,
+# Unit tests of the mutants that survive the bench, each with its self-test
+UNIT_TESTS := reset_sync reset_sync_selftest clock_hold clock_hold_selftest gen_busy gen_busy_selftest
+UNIT_TESTS_1_3 := $(UNIT_TESTS) memory_gates memory_gates_selftest
+
+# Release 1.3 in CI: its RTL's function checks, the unit tests,
 # its layout through routing with the early checks, and the frozen pins and
 # outline against the release 1.2 layout just built
 ci_1_3:
 	$(MAKE) rtl_1_3
 	signoff run $(CONFIG_1_3) --only lock,design,bench,coverage -j 4 --out $(CI_DIR)/function_1_3
 	$(MAKE) ctrl_clear ctrl_clear_selftest RTL_DIR=$(RTL_1_3_DIR)/rtl
+	$(MAKE) $(UNIT_TESTS_1_3) RTL_DIR=$(RTL_1_3_DIR)/rtl
 	$(MAKE) place_1_3
 	signoff run $(CONFIG_1_3) --early $(LP_DIR)/placed.def --out $(CI_DIR)/early_1_3
 	$(MAKE) final_1_3
@@ -143,6 +153,7 @@ signoff_1_3:
 	$(MAKE) -f tb/bench.mk bench_power_on BENCH_DESIGN=design_1_3.json
 	$(MAKE) -f tb/bench.mk bench_revision REVISION_NETLIST=$(LP_DIR)/final.v
 	$(MAKE) ctrl_clear ctrl_clear_selftest RTL_DIR=$(RTL_1_3_DIR)/rtl
+	$(MAKE) $(UNIT_TESTS_1_3) RTL_DIR=$(RTL_1_3_DIR)/rtl
 	$(MAKE) lp_equivalence lp_equivalence_selftest
 	$(MAKE) lp_checks lp_clock_report_selftest
 	$(MAKE) lp_handoff_sdc_check
