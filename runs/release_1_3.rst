@@ -4,14 +4,13 @@ Release 1.3: memory clock gates
 Run M is release 1.3, a new placement and routing of every mask in release
 1.2's outline, with release 1.2's pins and ports, on release 1.3's RTL. It was
 built on seven pinned threads in a working folder (``build/lp_mem``) and
-again from a clean checkout for the release run (``make signoff_1_3``). Its
-figures below are from the working run's sign-off (every check but the
-function group, DRC, LVS, mutants and faults) and the project's checks,
-unless a line names the release run. The release run rebuilt run M's final
-DEF byte for byte from a clean checkout, and its sign-off passed every check
-but record, which found four figures without a row in ``runs/signoff.csv``
-(Sign-off excerpts, Release 1.3), so release 1.3 is not yet signed off. Its
-power breakdown equals run M's line for line.
+again from a clean checkout for the release run (``make signoff_1_3`` at
+commit 268e63f), which rebuilt its final DEF byte for byte and ended SIGNOFF
+PASS at the release bars (Sign-off excerpts, Release 1.3). The figures below
+are from the working run's sign-off (every check but the function group,
+DRC, LVS, mutants and faults) and the project's checks, unless a line names
+the release run. The release run's figures equal them, and its power
+breakdown equals run M's line for line.
 
 Where the power went
 --------------------
@@ -359,6 +358,50 @@ write enable (the plan, Memory clock gates). The last link proves the macro
 behaviour for the models in ``macros/`` only; glitches on gated clocks and
 shift mode are outside these proofs, and the trunk report checks each gate's
 test enable instead.
+
+Mutants that survive the bench
+------------------------------
+
+Sign-off's mutation check passes in the release run (90% of all mutants,
+95% of the control mutants), but four mutants survive the locked bench, the
+same in release 1.2 but for the memory gate. The bench stays locked, so each
+has a unit test of its own under ``tests/``, whose self-test applies the
+mutant as a patch and must see the test fail on it. ``make ci`` runs them on
+the RTL of releases 1.2 and 1.3 (``memory_gates`` on 1.3 only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the bench passes
+     - Unit test and its result on the mutant
+   * - ``llx_reset_sync``: first stage stuck at 1 (``u_resets.u_lnk_own``)
+     - the link reset releases one edge early, which no port shows
+     - ``reset_sync``: release at exactly the second rising edge over 400
+       random releases, assertion without a clock; 758 of 4,043 checks fail
+   * - ``llx_clock_ctrl``: ``rx_on`` without its hold term
+     - no bench run shows a difference at the ports; which cycles the hold
+       covers in the bench was not traced
+     - ``clock_hold``: each region's enable on from the registered wake
+       through the hold and off after it, all on in reset; 677 of 28,405
+       fail, rx only
+   * - ``llx_gen``: stream 1's ``holding`` left out of ``busy``
+     - the descriptor's own wake holds the region open for 4 cycles, exactly
+       the load hold, so the mutant is equivalent at the ports
+     - ``gen_busy``: ``llx_gen`` behind the real clock controller and gate,
+       every load hold must end with no other wake (passes on the mutant),
+       and ``busy`` set after every edge with a stream holding, a white-box
+       check; 4 of 56 fail
+   * - memory clock gate: ``test_enable`` stuck at 1
+     - the macro is clocked on idle cycles, which costs power only
+     - ``memory_gates``: each of the five wrappers, an edge at every macro
+       clock pin exactly in cycles with an access or ``scan_en``, no glitch,
+       read data against a model; 12,591 of 139,441 fail, all idle edges
+       at all seven pins
+
+The ``gen_busy`` mutant becomes a real fault only if the clock controller's
+hold is made shorter than the stream's load hold: in a scratch copy with a
+hold of one cycle, the load hold froze in the closed region.
 
 What was tried and failed
 -------------------------

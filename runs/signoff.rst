@@ -513,66 +513,78 @@ Release 1.3
 -----------
 
 ``make signoff_1_3`` from a clean checkout with an empty home folder, on
-pinned cores: the flow rebuilt run K and run M side by side (both final DEFs
-equal the working builds' byte for byte), then the release 1.2 ECO, the pin
-comparison and the views. Its sign-off step asked for ``--record`` as well,
-which the command refuses in a release run, so the figures of release 1.3
-were recorded from run M in a run of their own (``--record --only
-bench,size,power,slack,routing,exceptions``, commit 08d345b), and
-``signoff run signoff/velourite_llx_1_3.toml --release -j 10`` then ran in the
-same checkout at 08d345b, in 86 minutes. It ended SIGNOFF FAIL on the record
-check alone: the recording run had left out the placement and timing-audit
-checks, so four figures (``cell_area_um2``, ``core_area_um2``,
-``die_area_um2``, ``timed_endpoints``) have no row in ``runs/signoff.csv``.
-Every other check passed, frozen, the power goal and the two seeded faults
-among them. Release 1.3 is therefore not yet signed off. The lines as
+pinned cores, at commit 268e63f. The flow rebuilt run M (seven threads) and
+run K (eight threads), whose final DEFs equal the working builds' byte for
+byte (af6d8e91 and d4662ddc), then the release 1.2 ECO, the pin comparison
+and the views, and ran ``signoff run signoff/velourite_llx_1_3.toml --release
+-j 10``. It ended SIGNOFF PASS, with frozen (0 changes in each of its four
+items), the six goals (``power_mw`` 237.71 against at most 268), the two
+seeded reset faults and record (20 of 20 figures within 2%) among the 31
+checks that passed. The slowest check, sdc, ended at 4,058 s. The lines as
 printed, notes left out:
 
 ::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 89 s
+   PASS  size         2 of 2 items passed, 70 s
    N/A   antenna      the kit has no antenna rules
-   PASS  structure    7 of 7 items passed, 152 s
-   PASS  bench        18 of 18 items passed, 208 s
-   PASS  design       14 of 14 items passed, 344 s
-   PASS  crossings    8 of 8 items passed, 409 s
-   PASS  coverage     3 of 3 items passed, 490 s
-   PASS  grid         7 of 7 items passed, 562 s
-   PASS  equiv        6 of 6 items passed, 576 s
-   PASS  frozen       4 of 4 items passed, 782 s
-   PASS  placement    4 of 4 items passed, 921 s
-   PASS  lvs          7 of 7 items passed, 1136 s
-   PASS  parasitics   3 of 3 items passed, 1329 s
-   PASS  electrical   13 of 13 items passed, 1329 s
-   PASS  slack        45 of 45 items passed, 1342 s
-   PASS  corners      11 of 11 items passed, 1342 s
-   PASS  gatesim      24 of 24 items passed, 1488 s
-   PASS  macros       23 of 23 items passed, 1488 s
-   PASS  power        6 of 6 items passed, 1499 s
-   PASS  rtl          7 of 7 items passed, 1608 s
-   PASS  mutants      2 of 2 items passed, 1836 s
-   PASS  ir           2 of 2 items passed, 2373 s
-   PASS  drc          3 of 3 items passed, 2514 s
-   PASS  routing      6 of 6 items passed, 2796 s
-   PASS  exceptions   3 of 3 items passed, 4870 s
-   PASS  clocks       13 of 13 items passed, 4872 s
-   PASS  constrained  19 of 19 items passed, 4872 s
-   PASS  sdc          25 of 25 items passed, 4876 s
+   PASS  structure    7 of 7 items passed, 122 s
+   PASS  placement    4 of 4 items passed, 145 s
+   PASS  bench        18 of 18 items passed, 194 s
+   PASS  grid         7 of 7 items passed, 298 s
+   PASS  design       14 of 14 items passed, 304 s
+   PASS  crossings    8 of 8 items passed, 314 s
+   PASS  equiv        6 of 6 items passed, 382 s
+   PASS  coverage     3 of 3 items passed, 449 s
+   PASS  frozen       4 of 4 items passed, 565 s
+   PASS  lvs          7 of 7 items passed, 852 s
+   PASS  electrical   13 of 13 items passed, 1096 s
+   PASS  parasitics   3 of 3 items passed, 1098 s
+   PASS  slack        45 of 45 items passed, 1109 s
+   PASS  corners      11 of 11 items passed, 1109 s
+   PASS  power        6 of 6 items passed, 1149 s
+   PASS  rtl          7 of 7 items passed, 1195 s
+   PASS  gatesim      24 of 24 items passed, 1218 s
+   PASS  macros       23 of 23 items passed, 1291 s
+   PASS  ir           2 of 2 items passed, 1706 s
+   PASS  mutants      2 of 2 items passed, 2007 s
+   PASS  drc          3 of 3 items passed, 2028 s
+   PASS  routing      6 of 6 items passed, 2240 s
+   PASS  exceptions   3 of 3 items passed, 4055 s
+   PASS  clocks       13 of 13 items passed, 4056 s
+   PASS  constrained  19 of 19 items passed, 4056 s
+   PASS  sdc          25 of 25 items passed, 4058 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        6 of 6 items passed, 0 s
-   PASS  faults       2 of 2 items passed, 264 s
-   FAIL  record       15 of 16 items passed, 0 s
-   SIGNOFF FAIL velourite_llx-lp (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+   PASS  faults       2 of 2 items passed, 228 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS velourite_llx-lp: 31 passed; not applicable: antenna, rebuilt, levels
 
-The record check's line: ``fail listed: 4 figures are not in
-runs/signoff.csv (--record writes them): cell_area_um2, core_area_um2,
-die_area_um2, timed_endpoints``. The other steps of ``make signoff_1_3`` ran
-in the same checkout on the same layout, at commits 95eb43b and bce5e4b
-(the equivalence), whose later changes touch no build input: the jitter build (0 of 36 runs
-failed), the power-on runs (0 of 3 seeds failed), the revision runs with
-release 1.3's routed netlist (0 unexpected), the counter clear unit test and
-its self-test, the three-link equivalence and its self-test, the project's
-checks and the clock report's self-test, the hand-off SDC comparison (0.00 ps
-largest difference in all four cases) and the hand-off (14 files).
+The first release run of release 1.3 (commit 08d345b, same layout) had
+ended SIGNOFF FAIL on record alone, because the run that recorded release
+1.3's figures had left out the placement and timing-audit checks, so
+``cell_area_um2``, ``core_area_um2``, ``die_area_um2`` and
+``timed_endpoints`` had no row. ``signoff run signoff/velourite_llx_1_3.toml
+-D layout=build/lp_mem --record --only placement,constrained`` on run M
+wrote the four rows (commit 9611801), and the release run above then
+passed.
+
+The mutation check passed at 90% (27 of 30 caught, 2 proved equivalent) and
+95% of the control mutants (19 of 20, 1 equivalent). Its four survivors,
+each of which now has a unit test under ``tests/`` that fails on it, are in
+the release record (Release 1.3, Mutants that survive the bench).
+
+The other steps of ``make signoff_1_3`` ran after the sign-off in the same
+checkout on the same layout and passed: the power breakdown (equal to run M's, ``runs/power_1_3.txt``, below its
+title line), the jitter build (0 of 36 runs failed), the power-on runs (0 of 3
+seeds failed), the revision runs with release 1.3's routed netlist (0
+unexpected outcomes), the counter clear unit test and its self-test, the
+three-link equivalence (each job EQUIVALENT) and its self-test, the
+project's checks (trunk and enable reports, drawn-width timing, cells, scan
+shift through 24 chains, four-state run) and the clock report's self-test,
+the hand-off SDC comparison (0.00 ps largest difference in all four cases)
+and the hand-off (14 files). ``make signoff_1_3`` exited 0. The unit tests of
+the surviving mutants, added after the release run (commit cadea2c), then
+passed on release 1.3's RTL in the same checkout, and each self-test failed
+its mutant as it must.
