@@ -403,6 +403,38 @@ The ``gen_busy`` mutant becomes a real fault only if the clock controller's
 hold is made shorter than the stream's load hold: in a scratch copy with a
 hold of one cycle, the load hold froze in the closed region.
 
+DRC coverage
+------------
+
+Release 1.3 redraws every mask, so the DRC draws of release 1.1 say nothing
+about it. Besides the release run's own draw, the DRC check ran alone on run
+M's GDS (the same final DEF) with seeds 1 to 8, each with its own output
+folder (``signoff run signoff/velourite_llx_1_3.toml -D layout=build/lp_mem
+--only drc --seed N``). Every draw passed, with 130,485 to 134,496 markers in
+the rules that stock blocks break too, which the check does not judge.
+``runs/drc_coverage_1_3.txt`` (written by ``scripts/drc_windows.py``) maps
+the windows that the nine draws reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draws
+     - Windows covered
+     - Share of 616
+   * - release run
+     - 124
+     - 20.1%
+   * - and seeds 1 to 4
+     - 312
+     - 50.6%
+   * - and seeds 5 to 8
+     - 349
+     - 56.7%
+
+The other 267 windows were checked by no draw. 191 of them lie more than
+half over a macro, whose inside is a black box to the check (of the 349
+windows reached, 36 do). The last four seeds added 8 to 12 windows each.
+
 What was tried and failed
 -------------------------
 
@@ -425,3 +457,5 @@ Not checked
 - The macros' power and timing rest on their typical view and Liberty alone,
   as before.
 - Glitch power is left out of sign-off's power check.
+- DRC is sampled: 349 of the 616 windows of release 1.3's GDS were checked
+  in nine draws, and 267 in none (DRC coverage).
