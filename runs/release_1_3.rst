@@ -451,6 +451,11 @@ What was tried and failed
   state are 26.8 mW in all, so these gates could not have saved more than a
   few milliwatts. They stay out of release 1.3 (the plan, Memory clock gates).
 
+Downsizing off the critical paths and operand isolation of logic that
+toggles on idle cycles were not tried. In run M the combinational cells draw
+13.8 mW and the clock gates, tree buffers and clock wire 11.6 mW
+(``runs/power_1_3.txt``), against 30 mW of room below the goal.
+
 Not checked
 -----------
 
