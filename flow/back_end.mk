@@ -23,7 +23,7 @@ views: $(BUILD_DIR)/velourite_llx.lef $(foreach corner,$(BACK_END_CORNERS),$(BUI
 clock_reports: $(foreach corner,$(BACK_END_CORNERS),$(foreach mode,$(BACK_END_MODES),$(BUILD_DIR)/reports/enable_$(mode)_$(corner).rpt))
 
 # Clock trunk, regional trees and repair behind them
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb flow/cts.tcl constraints/func.sdc $(BACK_END_SETTINGS)
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb flow/cts.tcl $(FUNC_SDC) $(BACK_END_SETTINGS)
 	@mkdir -p $(BACK_END_LOGS)
 	$(call run_back_end,flow/cts.tcl,$(BACK_END_LOGS)/cts.log)
 	@grep -E "^(cts|clocks):|^(tns|wns|worst slack)" $(BACK_END_LOGS)/cts.log
@@ -42,7 +42,7 @@ $(BUILD_DIR)/%_def.spef: $(BUILD_DIR)/%.odb flow/extract.tcl flow/config.tcl
 	$(call run_extraction,$(BUILD_DIR)/$*.def,$@,$(BACK_END_LOGS)/extract_$*.log)
 	@grep -E "^extract: .* to " $(BACK_END_LOGS)/extract_$*.log
 
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/detail_route.odb $(BUILD_DIR)/detail_route_def.spef flow/eco.tcl constraints/func.sdc $(BACK_END_SETTINGS)
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/detail_route.odb $(BUILD_DIR)/detail_route_def.spef flow/eco.tcl $(FUNC_SDC) $(BACK_END_SETTINGS)
 	$(call run_back_end,flow/eco.tcl,$(BACK_END_LOGS)/eco.log)
 	@grep -E "^(eco|clocks):" $(BACK_END_LOGS)/eco.log
 
@@ -84,16 +84,19 @@ HANDOFF_SDC_FILES := $(foreach case,$(RETIME_CASES),$(HANDOFF_SDC_DIR)/velourite
 
 handoff_sdc: $(HANDOFF_SDC_FILES)
 
-$(HANDOFF_SDC_DIR)/velourite_llx_%.sdc: $(BUILD_DIR)/final.gds flow/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc $(BACK_END_SETTINGS)
+$(HANDOFF_SDC_DIR)/velourite_llx_%.sdc: $(BUILD_DIR)/final.gds flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(BACK_END_SETTINGS)
 	@mkdir -p $(HANDOFF_SDC_DIR)
 	$(call run_back_end,flow/handoff_sdc.tcl,$(BACK_END_LOGS)/handoff_sdc_$*.log,MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) HANDOFF_SDC=$@)
 	@grep -E "^handoff sdc:" $(BACK_END_LOGS)/handoff_sdc_$*.log
+
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
 
 # Slack tables of the routed layout, one mode and corner a session:
 # flow_MODE_CORNER under the flow's constraints, handoff_MODE_CORNER under the copy
 $(RETIME_DIR)/flow_%.txt: $(BUILD_DIR)/final.gds flow/retime.tcl $(BACK_END_SETTINGS)
 	@mkdir -p $(RETIME_DIR)
-	$(call run_back_end,flow/retime.tcl,$(BACK_END_LOGS)/retime_flow_$*.log,CORNERS=$(word 2,$(subst _, ,$*)) RETIME_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc RETIME_TABLE=$@)
+	$(call run_back_end,flow/retime.tcl,$(BACK_END_LOGS)/retime_flow_$*.log,CORNERS=$(word 2,$(subst _, ,$*)) RETIME_SDC=$(MODE_SDC_$(word 1,$(subst _, ,$*))) RETIME_TABLE=$@)
 	@grep -E "^retime:" $(BACK_END_LOGS)/retime_flow_$*.log
 
 $(RETIME_DIR)/handoff_%.txt: $(BUILD_DIR)/final.gds flow/retime.tcl $(HANDOFF_SDC_DIR)/velourite_llx_%.sdc $(BACK_END_SETTINGS)

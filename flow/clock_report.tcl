@@ -15,7 +15,7 @@ file mkdir $report_dir
 read_db $build_dir/final.odb
 read_spef $build_dir/final.spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [set ${mode}_sdc]
 read_spef $build_dir/final.spef
 puts "clock report: $mode mode, $corner corner"
 

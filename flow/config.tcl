@@ -11,7 +11,11 @@ set tap_cell TAPCELL_ASAP7_75t_L
 
 # Synthesis handoff
 set netlist $build_dir/synth/velourite_llx.v
+# A speed grade names its own functional constraints in FUNC_SDC.
 set func_sdc constraints/func.sdc
+if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  set func_sdc $::env(FUNC_SDC)
+}
 set shift_sdc constraints/shift.sdc
 
 # Floorplan

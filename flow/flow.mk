@@ -5,6 +5,8 @@ RUNS_DIR ?= runs
 FLOW_RTL := rtl/llx_pkg.sv $(filter-out rtl/llx_pkg.sv,$(wildcard rtl/*.sv))
 FLOW_SETTINGS := flow/config.tcl flow/open.tcl
 FLOW_LOGS := $(BUILD_DIR)/logs
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 
 include tools/tools.mk
 
@@ -26,7 +28,7 @@ $(BUILD_DIR)/synth/velourite_llx.v: $(FLOW_RTL) constraints/func.sdc tools/synth
 	@grep -E "FLOW-040|^area" $(BUILD_DIR)/synth/synth.log
 
 # Layout stages, each from the database of the one before
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth/velourite_llx.v flow/floorplan.tcl constraints/func.sdc $(FLOW_SETTINGS)
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth/velourite_llx.v flow/floorplan.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
 	@mkdir -p $(FLOW_LOGS)
 	$(call run_layout,flow/floorplan.tcl,$(FLOW_LOGS)/floorplan.log)
 	@grep -E "^floorplan:" $(FLOW_LOGS)/floorplan.log

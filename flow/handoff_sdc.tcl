@@ -6,7 +6,7 @@ if {[llength $corners] != 1} {
 }
 set corner [lindex $corners 0]
 set mode $::env(MODE)
-set source_sdc constraints/$mode.sdc
+set source_sdc [set ${mode}_sdc]
 set target_sdc $::env(HANDOFF_SDC)
 
 read_db $build_dir/final.odb
