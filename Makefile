@@ -4,6 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/velourite_llx.toml
 CONFIG_1_2 := signoff/velourite_llx_1_2.toml
 CONFIG_1_3 := signoff/velourite_llx_1_3.toml
+CONFIG_1G25 := signoff/velourite_llx_1g25.toml
 CI_DIR := build/ci
 
 .PHONY: all
@@ -18,13 +19,14 @@ LAYOUT_SPEF ?= $(CHECK_DESIGN)/final.spef
 -include model/model.mk
 -include eco/eco.mk
 -include lp/lp.mk
+-include grade/grade.mk
 -include tests/ctrl_clear/ctrl_clear.mk
 -include tests/reset_sync/reset_sync.mk
 -include tests/clock_hold/clock_hold.mk
 -include tests/gen_busy/gen_busy.mk
 -include tests/memory_gates/memory_gates.mk
 
-.PHONY: design-json lint function ci ci_1_2 ci_1_3 signoff handoff flow-gate-selftest signoff_1_2 handoff_1_2 signoff_1_3 handoff_1_3
+.PHONY: design-json lint function ci ci_1_2 ci_1_3 ci_1_4 signoff handoff flow-gate-selftest signoff_1_2 handoff_1_2 signoff_1_3 handoff_1_3 signoff_1_4 handoff_1_4
 
 # Regenerate design.json from the file lists
 design-json:
@@ -59,6 +61,7 @@ ci:
 	$(MAKE) handoff_sdc_selftest TOOL_THREADS=2
 	$(MAKE) ci_1_2
 	$(MAKE) ci_1_3
+	$(MAKE) ci_1_4
 
 # Release 1.2 in CI: its RTL's function checks, the ECO on the layout just
 # built, its equivalence, the frozen layers and the project's checks
@@ -92,6 +95,19 @@ ci_1_3:
 	$(MAKE) final_1_3
 	$(MAKE) lp_pins_check
 	signoff run $(CONFIG_1_3) --only frozen --out $(CI_DIR)/frozen_1_3
+
+# Release 1.4 in CI: the grade's constraints and function checks at 0.8 ns,
+# its layout through routing with the early checks, and the frozen pins and
+# outline against release 1.3's layout, which ci_1_3 has built
+ci_1_4:
+	$(MAKE) sdc_1g25_check
+	signoff run $(CONFIG_1G25) --only lock,design,bench,coverage -j 4 --out $(CI_DIR)/function_1g25
+	$(MAKE) place_1g25
+	signoff run $(CONFIG_1G25) --early $(GRADE_DIR)/placed.def --out $(CI_DIR)/early_1g25
+	$(MAKE) final_1g25
+	python3 scripts/flow_gate.py $(GRADE_DIR)/logs signoff/pending
+	$(MAKE) grade_pins_check
+	signoff run $(CONFIG_1G25) --only frozen --out $(CI_DIR)/frozen_1g25
 
 # Show the flow gate failing on bad logs
 flow-gate-selftest:
@@ -163,6 +179,36 @@ handoff_1_3:
 	$(MAKE) final_1_3
 	$(MAKE) lp_handoff
 
+# Whole sign-off of release 1.4, the 1.25 GHz grade of release 1.3 in its
+# outline and pins, at the release bars, with the project's checks and the
+# hand-off at 0.8 ns. Release 1.3's layout (seven threads) and the grade's
+# (seven) are built side by side, each at the thread count of its recorded
+# run; release 1.3's final DEF is the frozen start.
+SIGNOFF_1_4_FLAGS ?= --release
+signoff_1_4:
+	$(MAKE) rtl_1_3 sdc_1g25_check
+	mkdir -p build
+	$(MAKE) final_1_3 TOOL_CPUS=$(LP_CPUS) BACK_END_CPUS=$(LP_CPUS) TOOL_THREADS=$(LP_THREADS) > build/signoff_1_4_base.log 2>&1 & base=$$!; \
+	$(MAKE) final_1g25 GRADE_CPUS=0-6; status=$$?; \
+	wait $$base || { tail -20 build/signoff_1_4_base.log; exit 1; }; exit $$status
+	$(MAKE) grade_pins_check
+	$(MAKE) grade_views
+	signoff run $(CONFIG_1G25) $(SIGNOFF_1_4_FLAGS) -j 10 --out $(GRADE_SIGNOFF_DIR)
+	$(MAKE) grade_power_breakdown
+	$(MAKE) -f tb/jitter.mk bench_jitter JITTER_DESIGN=design_1g25.json
+	$(MAKE) -f tb/bench.mk bench_power_on BENCH_DESIGN=design_1g25.json
+	$(MAKE) -f tb/bench.mk bench_revision BENCH_DESIGN=design_1g25.json REVISION_NETLIST=$(GRADE_DIR)/final.v
+	$(MAKE) ctrl_clear ctrl_clear_selftest RTL_DIR=$(RTL_1_3_DIR)/rtl
+	$(MAKE) $(UNIT_TESTS_1_3) RTL_DIR=$(RTL_1_3_DIR)/rtl
+	$(MAKE) grade_equivalence grade_equivalence_selftest
+	$(MAKE) grade_checks grade_clock_report_selftest
+	$(MAKE) grade_handoff_sdc_check
+	$(MAKE) grade_handoff
+
+handoff_1_4:
+	$(MAKE) final_1g25
+	$(MAKE) grade_handoff
+
 # Hand-off views: GDS, LEF, Liberty, netlist, both readings of the SPEF, the
 # stand-alone SDC of each mode and corner, and the trunk and enable reports
 HANDOFF_DIR := build/handoff
@@ -176,7 +222,7 @@ handoff: final views handoff_sdc
 	cp $(BUILD_DIR)/final.spef $(HANDOFF_DIR)/velourite_llx.spef
 	cp $(BUILD_DIR)/final_drawn.spef $(HANDOFF_DIR)/velourite_llx_drawn.spef
 	cp $(HANDOFF_SDC_FILES) $(HANDOFF_DIR)/
-	cp build/checks/clock/clock_report.txt $(HANDOFF_DIR)/velourite_llx_trunk.rpt
-	cp build/checks/enable/enable_report.txt $(HANDOFF_DIR)/velourite_llx_enable.rpt
+	cp $(CHECK_BUILD)/clock/clock_report.txt $(HANDOFF_DIR)/velourite_llx_trunk.rpt
+	cp $(CHECK_BUILD)/enable/enable_report.txt $(HANDOFF_DIR)/velourite_llx_enable.rpt
 	cd $(HANDOFF_DIR) && sha256sum velourite_llx* > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF_DIR) | wc -l) files in $(HANDOFF_DIR)"

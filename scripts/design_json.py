@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write design.json (release 1.1), design_1_2.json (release 1.2) and
-design_1_3.json (release 1.3) from the RTL and bench file lists."""
+design_1_3.json (release 1.3) and design_1g25.json (release 1.4, the 1.25 GHz
+grade) from the RTL and bench file lists."""
 import json
 import pathlib
 import sys
@@ -72,9 +73,15 @@ design_1_3["files"] = [f.replace("rtl/", RELEASE_1_3_RTL + "/", 1) for f in rtl]
 design_1_3["inc"] = [RELEASE_1_3_RTL]
 design_1_3["bench"]["inc"] = [RELEASE_1_3_RTL]
 
+# Release 1.4 is release 1.3's RTL with a 0.8 ns core clock. The bench takes
+# the core period from the first clock here.
+design_1g25 = json.loads(json.dumps(design_1_3))
+design_1g25["clocks"][0] = {"port": "core_clk", "period_ns": 0.8, "target_ns": 0.8}
+design_1g25["flow"]["sdc"] = ["constraints/func_1g25.sdc"]
+
 status = 0
 for name, content in (("design.json", design), ("design_1_2.json", design_1_2),
-                      ("design_1_3.json", design_1_3)):
+                      ("design_1_3.json", design_1_3), ("design_1g25.json", design_1g25)):
     text = json.dumps(content, indent=2) + "\n"
     target = root / name
     if "--check" in sys.argv:

@@ -1,0 +1,125 @@
+# Velourite-LLX release 1.4: the 1.25 GHz grade of release 1.3, a new layout
+# in release 1.3's outline with its pins
+
+GRADE_DIR ?= build/velourite_llx_1g25
+GRADE_SDC := constraints/func_1g25.sdc
+GRADE_PINS := lp/pins_1_2.tcl
+GRADE_CPUS ?= 0-6
+GRADE_THREADS ?= 7
+
+.PHONY: sdc_1g25 sdc_1g25_check synth_1g25 place_1g25 cts_1g25 global_route_1g25 final_1g25 grade_pins_check
+
+# Write the grade's functional constraints from release 1.3's
+# Only the core period and the crossing bound change. The bound stays 100 ps
+# below the core period, as at 1.11 GHz.
+define grade_sdc
+sed -e '1s/.*/# Velourite-LLX functional mode, 1.25 GHz grade/' \
+    -e '2s/^$$/\n# Generated from constraints\/func.sdc by make sdc_1g25 (grade\/grade.mk)\n/' \
+    -e 's/-name core_clk -period 900\.9 /-name core_clk -period 800 /' \
+    -e 's/^set crossing_limit 800$$/set crossing_limit 700/' \
+    -e 's/Bound every such path to 800 ps,/Bound every such path to 700 ps,/' \
+    constraints/func.sdc
+endef
+
+sdc_1g25:
+	$(grade_sdc) > $(GRADE_SDC)
+	@echo "sdc 1g25: wrote $(GRADE_SDC)"
+
+sdc_1g25_check:
+	@mkdir -p $(GRADE_DIR)
+	$(grade_sdc) > $(GRADE_DIR)/func_1g25.sdc
+	cmp $(GRADE_DIR)/func_1g25.sdc $(GRADE_SDC)
+	@test $$(diff constraints/func.sdc $(GRADE_SDC) | grep -c '^>') -eq 6 || { echo "sdc 1g25: FAIL, expected six changed lines"; exit 1; }
+	@echo "sdc 1g25: $(GRADE_SDC) is release 1.3's with the 0.8 ns period and the 700 ps crossing bound"
+
+# Synthesis of release 1.3's RTL at the grade's period
+synth_1g25: $(GRADE_DIR)/synth/velourite_llx.v
+
+$(GRADE_DIR)/synth/velourite_llx.v: TOOL_CPUS = $(GRADE_CPUS)
+$(GRADE_DIR)/synth/velourite_llx.v: TOOL_THREADS = $(GRADE_THREADS)
+
+$(GRADE_DIR)/synth/velourite_llx.v: $(RTL_1_3_DIR)/patched $(GRADE_SDC) tools/synth.tcl
+	@mkdir -p $(GRADE_DIR)/synth
+	@echo "synthesis: release 1.3's RTL at 0.8 ns"
+	RTL_DIR=$(RTL_1_3_DIR)/rtl CLOCK_GATE_BITS= $(call run_synthesis,$(GRADE_DIR)/synth,$(GRADE_SDC))
+	@grep -E "SEQ-011|FLOW-040|^area" $(GRADE_DIR)/synth/synth.log
+
+# The layout, by the flow's own stages, with release 1.3's pins
+GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) PIN_TCL=$(GRADE_PINS) FUNC_SDC=$(GRADE_SDC) \
+  TOOL_CPUS=$(GRADE_CPUS) BACK_END_CPUS=$(GRADE_CPUS) TOOL_THREADS=$(GRADE_THREADS) \
+  -o $(GRADE_DIR)/synth/velourite_llx.v
+
+place_1g25: $(GRADE_DIR)/synth/velourite_llx.v
+	$(GRADE_MAKE) place
+
+cts_1g25: $(GRADE_DIR)/synth/velourite_llx.v
+	$(GRADE_MAKE) cts
+
+global_route_1g25: $(GRADE_DIR)/synth/velourite_llx.v
+	$(GRADE_MAKE) global_route
+
+final_1g25: $(GRADE_DIR)/synth/velourite_llx.v
+	$(GRADE_MAKE) final
+
+# Compare the pins with release 1.3's final DEF
+grade_pins_check: $(LP_DIR)/final/velourite_llx.def flow/pins_from_def.py
+	@mkdir -p $(GRADE_DIR)
+	python3 flow/pins_from_def.py $< $(GRADE_DIR)/pins_1_3.tcl
+	tail -n +2 $(GRADE_PINS) > $(GRADE_DIR)/pins_committed.txt
+	tail -n +2 $(GRADE_DIR)/pins_1_3.tcl | cmp - $(GRADE_DIR)/pins_committed.txt
+	@echo "grade pins: $(GRADE_PINS) matches release 1.3's final DEF"
+
+# The project's checks, the stand-alone SDC, the hand-off and the pictures on
+# the grade's layout, under the grade's constraints
+GRADE_FINAL_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) CHECK_DESIGN=$(GRADE_DIR) CHECK_BUILD=$(GRADE_DIR)/checks \
+  FUNC_SDC=$(GRADE_SDC) -o $(GRADE_DIR)/final.gds -o $(GRADE_DIR)/synth/velourite_llx.v
+GRADE_HANDOFF_DIR := build/handoff_1g25
+GRADE_SIGNOFF_DIR ?= build/signoff/velourite_llx_1g25
+
+.PHONY: grade_views grade_checks grade_clock_report_selftest grade_handoff_sdc_check grade_handoff grade_images \
+  grade_power_breakdown grade_equivalence grade_equivalence_selftest grade_leakage
+
+grade_views:
+	$(GRADE_FINAL_MAKE) views
+
+grade_checks:
+	$(GRADE_FINAL_MAKE) checks
+
+grade_clock_report_selftest:
+	$(MAKE) lp_clock_report_selftest LP_DIR=$(GRADE_DIR) FUNC_SDC=$(GRADE_SDC)
+
+grade_handoff_sdc_check:
+	$(GRADE_FINAL_MAKE) -j 4 handoff_sdc_check TOOL_THREADS=2
+
+grade_handoff:
+	$(GRADE_FINAL_MAKE) handoff HANDOFF_DIR=$(GRADE_HANDOFF_DIR)
+
+grade_images:
+	@mkdir -p $(GRADE_DIR)/images
+	$(GRADE_FINAL_MAKE) routed_images RUNS_DIR=$(GRADE_DIR)/images
+	cp $(GRADE_DIR)/images/velourite_llx_routed.png $(RUNS_DIR)/velourite_llx_1g25_routed.png
+	cp $(GRADE_DIR)/images/velourite_llx_clock.png $(RUNS_DIR)/velourite_llx_1g25_clock.png
+
+# Power breakdown of a sign-off run with the power check
+grade_power_breakdown:
+	python3 scripts/power_breakdown.py $(GRADE_SIGNOFF_DIR) --label "release 1.4" --json $(GRADE_DIR)/power_breakdown.json \
+	  > $(GRADE_DIR)/power_breakdown.txt
+	@head -14 $(GRADE_DIR)/power_breakdown.txt
+
+# Equivalence of the grade's layout to release 1.2's RTL, by release 1.3's
+# three links, since the grade keeps release 1.3's RTL
+grade_equivalence:
+	$(MAKE) lp_equivalence LP_DIR=$(GRADE_DIR)
+
+grade_equivalence_selftest:
+	$(MAKE) lp_equivalence_selftest LP_DIR=$(GRADE_DIR)
+
+# Leakage of release 1.3's and the grade's layouts at SS and TT
+grade_leakage:
+	@mkdir -p $(GRADE_DIR)
+	@for layout in $(LP_DIR) $(GRADE_DIR); do for corner in ss tt; do \
+	  CHECK_DEF=$$layout/final/velourite_llx.def CHECK_CORNER=$$corner $(CHECK_PNR) checks/leakage.tcl 2>&1 \
+	    | grep -E "^leakage:|^(Sequential|Combinational|Macro|Total) "; \
+	done; done > $(GRADE_DIR)/leakage.txt
+	@test $$(grep -c "^Total" $(GRADE_DIR)/leakage.txt) -eq 4 || { cat $(GRADE_DIR)/leakage.txt; echo "grade leakage: FAIL, a corner gave no total"; exit 1; }
+	@cat $(GRADE_DIR)/leakage.txt
