@@ -20,6 +20,7 @@ LAYOUT_SPEF ?= $(CHECK_DESIGN)/final.spef
 -include eco/eco.mk
 -include lp/lp.mk
 -include grade/grade.mk
+-include grade/profile.mk
 -include tests/ctrl_clear/ctrl_clear.mk
 -include tests/reset_sync/reset_sync.mk
 -include tests/clock_hold/clock_hold.mk

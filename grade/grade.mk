@@ -6,6 +6,8 @@ GRADE_SDC := constraints/func_1g25.sdc
 GRADE_PINS := lp/pins_1_2.tcl
 GRADE_CPUS ?= 0-6
 GRADE_THREADS ?= 7
+# The run whose figures the release records
+GRADE_RUN ?= N
 
 .PHONY: sdc_1g25 sdc_1g25_check synth_1g25 place_1g25 cts_1g25 global_route_1g25 final_1g25 grade_pins_check
 
@@ -123,3 +125,28 @@ grade_leakage:
 	done; done > $(GRADE_DIR)/leakage.txt
 	@test $$(grep -c "^Total" $(GRADE_DIR)/leakage.txt) -eq 4 || { cat $(GRADE_DIR)/leakage.txt; echo "grade leakage: FAIL, a corner gave no total"; exit 1; }
 	@cat $(GRADE_DIR)/leakage.txt
+
+# Slack profiles of release 1.3's layout at its own period and at the grade's,
+# and of the grade's layout, copied to runs/
+PROFILE_RUNS := $(GRADE_DIR)/profiles
+PROFILE_MAKE = $(MAKE) slack_profile PROFILE_SDC_SHIFT=constraints/shift.sdc
+
+.PHONY: profile_1_3 profile_1_3_at_1g25 profile_1g25
+
+profile_1_3:
+	$(PROFILE_MAKE) PROFILE_DEF=$(LP_DIR)/final/velourite_llx.def PROFILE_SPEF=$(LP_DIR)/final.spef \
+	  PROFILE_SDC_FUNC=constraints/func.sdc PROFILE_OUT=$(PROFILE_RUNS)/release_1_3 \
+	  PROFILE_LABEL="release 1.3 (run M) at its own period, core_clk 0.9009 ns"
+	cp $(PROFILE_RUNS)/release_1_3/slack_profile.txt $(RUNS_DIR)/slack_profile_1_3.txt
+
+profile_1_3_at_1g25:
+	$(PROFILE_MAKE) PROFILE_DEF=$(LP_DIR)/final/velourite_llx.def PROFILE_SPEF=$(LP_DIR)/final.spef \
+	  PROFILE_SDC_FUNC=$(GRADE_SDC) PROFILE_OUT=$(PROFILE_RUNS)/release_1_3_at_1g25 \
+	  PROFILE_LABEL="release 1.3 (run M) under the grade's constraints, core_clk 0.8 ns"
+	cp $(PROFILE_RUNS)/release_1_3_at_1g25/slack_profile.txt $(RUNS_DIR)/slack_profile_1_3_at_1g25.txt
+
+profile_1g25:
+	$(PROFILE_MAKE) PROFILE_DEF=$(GRADE_DIR)/final/velourite_llx.def PROFILE_SPEF=$(GRADE_DIR)/final.spef \
+	  PROFILE_SDC_FUNC=$(GRADE_SDC) PROFILE_OUT=$(PROFILE_RUNS)/release_1_4 \
+	  PROFILE_LABEL="release 1.4 (run $(GRADE_RUN)) at core_clk 0.8 ns"
+	cp $(PROFILE_RUNS)/release_1_4/slack_profile.txt $(RUNS_DIR)/slack_profile_1g25.txt
