@@ -66,3 +66,12 @@ set place_density 0.70
 # Global routing
 set route_adjustment 0.25
 
+# Routed ECO
+# Setup slack that the ECO repairs up to on the sign-off reading (ps). 57 ps
+# was 1 ps above release 1.1's signed-off figure; release 1.4 sets its own in
+# ECO_SETUP_TARGET, since at 0.8 ns that figure would only buy buffers.
+set eco_setup_target 57.0
+if {[info exists ::env(ECO_SETUP_TARGET)] && $::env(ECO_SETUP_TARGET) ne ""} {
+  set eco_setup_target $::env(ECO_SETUP_TARGET)
+}
+

@@ -54,13 +54,12 @@ puts "eco: [llength $bare_ports] ports meet logic directly"
 # Repair the last misses in place
 # Hold keeps 6 ps in hand on both readings for the 5 ps that sign-off must
 # find, since each ps of margin costs about a thousand buffers here. Setup is
-# held at 57 ps on the sign-off reading, 1 ps above the last signed-off
-# figure, and above zero on the drawn one. The edits stay inside an
-# incremental global route, so the router takes up only the nets that they
-# touched. A database that meets all of these and has no bare port passes
+# held at the settings' target on the sign-off reading, and above zero on the
+# drawn one. The edits stay inside an incremental global route, so the router
+# takes up only the nets that they touched. A database that meets all of these and has no bare port passes
 # through unchanged, since each reroute can disturb clean wires.
 set hold_target 6.0
-set setup_target 57.0
+set setup_target $eco_setup_target
 if {$setup_before < $setup_target || $drawn_setup_before < 0.0 || $hold_before < $hold_target || [llength $bare_ports] > 0} {
   global_route -start_incremental
 

@@ -7,7 +7,7 @@ GRADE_PINS := lp/pins_1_2.tcl
 GRADE_CPUS ?= 0-6
 GRADE_THREADS ?= 7
 # The run whose figures the release records
-GRADE_RUN ?= N
+GRADE_RUN ?= O
 
 .PHONY: sdc_1g25 sdc_1g25_check synth_1g25 place_1g25 cts_1g25 global_route_1g25 final_1g25 grade_pins_check
 
@@ -47,7 +47,10 @@ $(GRADE_DIR)/synth/velourite_llx.v: $(RTL_1_3_DIR)/patched $(GRADE_SDC) tools/sy
 	@grep -E "SEQ-011|FLOW-040|^area" $(GRADE_DIR)/synth/synth.log
 
 # The layout, by the flow's own stages, with release 1.3's pins
-GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) PIN_TCL=$(GRADE_PINS) FUNC_SDC=$(GRADE_SDC) \
+# The routed ECO repairs setup up to 25 ps on the sign-off reading, about
+# 3% of the period, in place of release 1.1's 57 ps.
+GRADE_ECO_SETUP_TARGET := 25
+GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) PIN_TCL=$(GRADE_PINS) FUNC_SDC=$(GRADE_SDC) ECO_SETUP_TARGET=$(GRADE_ECO_SETUP_TARGET) \
   TOOL_CPUS=$(GRADE_CPUS) BACK_END_CPUS=$(GRADE_CPUS) TOOL_THREADS=$(GRADE_THREADS) \
   -o $(GRADE_DIR)/synth/velourite_llx.v
 
