@@ -61,7 +61,10 @@ ci:
 	$(MAKE) -j 4 handoff_sdc_check TOOL_THREADS=2
 	$(MAKE) handoff_sdc_selftest TOOL_THREADS=2
 	$(MAKE) ci_1_2
-	$(MAKE) ci_1_3
+	$(MAKE) rtl_1_3
+	$(MAKE) final_1g25 GRADE_CPUS=8-14 > build/ci_1g25_layout.log 2>&1 & grade=$$!; \
+	$(MAKE) ci_1_3; status=$$?; \
+	wait $$grade || { tail -20 build/ci_1g25_layout.log; exit 1; }; exit $$status
 	$(MAKE) ci_1_4
 
 # Release 1.2 in CI: its RTL's function checks, the ECO on the layout just
@@ -99,7 +102,8 @@ ci_1_3:
 
 # Release 1.4 in CI: the grade's constraints and function checks at 0.8 ns,
 # its layout through routing with the early checks, and the frozen pins and
-# outline against release 1.3's layout, which ci_1_3 has built
+# outline against release 1.3's layout. The grade's layout is built on cores
+# 8 to 14 while ci_1_3 runs, so the layout steps here find it done.
 ci_1_4:
 	$(MAKE) sdc_1g25_check
 	signoff run $(CONFIG_1G25) --only lock,design,bench,coverage -j 4 --out $(CI_DIR)/function_1g25

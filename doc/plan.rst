@@ -1089,6 +1089,114 @@ The drop is measured from the block's M9 supply pins with ideal supplies at
 those pins. The 3% is shared with the chip grid above the block
 (*Velourite-LLX integration*, Power).
 
+1.25 GHz grade
+--------------
+
+Release 1.4 is a faster grade of release 1.3: ``core_clk`` at 1.25 GHz
+(0.800 ns) in release 1.3's outline, with its pins and ports, so that the chip
+can take either part in the same place. ``lnk_clk``, ``hst_clk``,
+``scan_clk``, the uncertainties, the port budgets and both modes stay as they
+are, and so does the RTL, with its register map and ``ID`` 0x4C4C5802. The
+core-side throughput at one beat per cycle becomes 80 GB/s, and the power at
+the workload must stay at or below 268 mW. The grade's limits are those of
+the specification with the 0.8 ns period, core-side throughput of at least
+79 GB/s each way and the power goal.
+
+Slack profile
+~~~~~~~~~~~~~
+
+Release 1.3's routed layout (run M), timed under the grade's constraints on
+its own extraction, misses setup at SS by 13.4 ps on 16 endpoints, with 94
+more within 20 ps (``runs/slack_profile_1_3_at_1g25.txt``, ``make
+profile_1_3_at_1g25``; sign-off's slack check on the same layout reads
+-12.4 ps). Hold and the FF corner do not move, TT keeps 212.9 ps, and shift
+mode is clocked at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup slack at SS, run M at 0.8 ns
+     - -20 to 0 ps
+     - 0 to 20 ps
+     - 20 to 50 ps
+     - Worst (ps)
+   * - flop to flop
+     - 16
+     - 94
+     - 207
+     - -13.4
+   * - flop to macro
+     - 0
+     - 0
+     - 0
+     - +71.9
+   * - input port, output port
+     - 0
+     - 0
+     - 0
+     - +158.4
+   * - clock-gate enable
+     - 0
+     - 0
+     - 0
+     - +60.9
+   * - max-delay crossing
+     - 0
+     - 0
+     - 0
+     - +343.5
+
+Every failing path runs from flop to flop through 18 to 24 cells, with net
+delay under 2% of each: the address adders of the stream generators
+(``head_address``) and the 32-bit event counters of ``llx_ctrl``, whose
+increment is taken from pulses in ``tx``, ``rx`` and the clock control. Their
+capture clocks arrive 41 to 58 ps before their launch clocks, and most of
+their cells are already SLVT. No macro, port, crossing or enable path is
+within 60 ps. The misses are therefore a matter of logic mapping and
+sizing, not of placement or the clock.
+
+Changes
+~~~~~~~
+
+Each change follows from the profile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Change
+     - Reason from the profile
+   * - Cells
+     - synthesis and every repair of the flow at 0.8 ns; SLVT where the
+       repair needs it, within the 35% cap
+     - the misses are flop-to-flop logic that the mapping at 0.9009 ns left
+       13 ps short
+   * - Cells
+     - the routed ECO repairs setup only up to 25 ps on the sign-off reading
+       (about 3% of the period), in place of release 1.1's 57 ps
+     - at 0.8 ns the old target added 1,927 buffers and 567 upsizes after
+       routing and took utilization to 66.60% (run N)
+   * - Constraints
+     - the crossing bound of the synchronizer first stages and held words
+       falls from 800 to 700 ps
+     - it must stay below the core period; those paths have over 300 ps of
+       slack
+   * - Placement
+     - none
+     - no macro-to-flop, flop-to-macro or long-wire path is near failing
+   * - Clock
+     - none; no useful skew
+     - sizing closes the failing paths, and the trees already meet
+       insertion, skew and tap limits with margin
+   * - RTL
+     - none
+     - every failing path fits into 800 ps by sizing
+
+The grade's layout (run O) meets setup at SS with +35.7 ps and hold at FF
+with +7.8 ps on its own extraction (``runs/slack_profile_1g25.txt``). The
+release record (Release 1.4) gives the sign-off figures against release
+1.3's.
+
 Throughput figures
 ------------------
 
