@@ -107,7 +107,7 @@ grade_images:
 
 # Power breakdown of a sign-off run with the power check
 grade_power_breakdown:
-	python3 scripts/power_breakdown.py $(GRADE_SIGNOFF_DIR) --label "release 1.4" --json $(GRADE_DIR)/power_breakdown.json \
+	python3 scripts/power_breakdown.py $(GRADE_SIGNOFF_DIR) --label "release 1.4 (run $(GRADE_RUN))" --json $(GRADE_DIR)/power_breakdown.json \
 	  > $(GRADE_DIR)/power_breakdown.txt
 	@head -14 $(GRADE_DIR)/power_breakdown.txt
 

@@ -3,6 +3,7 @@
 import collections
 import glob
 import json
+import os
 import re
 import sys
 
@@ -106,13 +107,62 @@ def report_touched(def_path, nets_path, pairs):
     return 1 if unchecked else 0
 
 
+def macro_shares(def_path):
+    # share of each window's area that the macros of a DEF cover
+    lef_dir = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef")
+    units = None
+    boxes = []
+    sizes = {}
+    with open(def_path) as lines:
+        for line in lines:
+            if units is None:
+                match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = float(match.group(1))
+                continue
+            match = re.match(r"\s*- \S+ (fake\w+) .*(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", line)
+            if not match:
+                continue
+            master, x, y, orient = match.group(1), int(match.group(2)), int(match.group(3)), match.group(4)
+            if master not in sizes:
+                lef = os.path.join(lef_dir, master + ".lef")
+                try:
+                    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", open(lef).read())
+                except OSError:
+                    sys.exit(f"FAIL: no LEF for macro {master} at {lef}")
+                if not size:
+                    sys.exit(f"FAIL: no SIZE in {lef}")
+                sizes[master] = (float(size.group(1)), float(size.group(2)))
+            width, height = sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            boxes.append((x / units, y / units, x / units + width, y / units + height))
+    if units is None or not boxes:
+        sys.exit(f"FAIL: no units or no placed macro in {def_path}")
+    cell_width = DIE_WIDTH / COLUMNS
+    cell_height = DIE_HEIGHT / ROWS
+    shares = {}
+    for column in range(COLUMNS):
+        for row in range(ROWS):
+            left, bottom = column * cell_width, row * cell_height
+            right, top = left + cell_width, bottom + cell_height
+            covered = sum(max(0.0, min(right, box[2]) - max(left, box[0])) * max(0.0, min(top, box[3]) - max(bottom, box[1]))
+                          for box in boxes)
+            shares[(column, row)] = covered / (cell_width * cell_height)
+    return len(boxes), shares
+
+
 def main():
+    macro_def = None
+    if len(sys.argv) > 2 and sys.argv[1] == "--macros":
+        macro_def = sys.argv[2]
+        del sys.argv[1:3]
     if len(sys.argv) > 1 and sys.argv[1] == "--touched":
         if len(sys.argv) < 6 or len(sys.argv) % 2 != 0:
             sys.exit("usage: drc_windows.py --touched DEF NETS LABEL FOLDER [LABEL FOLDER ...]")
         sys.exit(report_touched(sys.argv[2], sys.argv[3], list(zip(sys.argv[4::2], sys.argv[5::2]))))
     if len(sys.argv) < 3 or len(sys.argv) % 2 == 0:
-        sys.exit("usage: drc_windows.py LABEL FOLDER [LABEL FOLDER ...]")
+        sys.exit("usage: drc_windows.py [--macros DEF] LABEL FOLDER [LABEL FOLDER ...]")
     pairs = list(zip(sys.argv[1::2], sys.argv[2::2]))
     total = 616
     covered = {}
@@ -140,6 +190,17 @@ def main():
     print(f"{len(missed)} windows reached by no draw (column, row):")
     for start in range(0, len(missed), 10):
         print("  " + " ".join(f"({column},{row})" for column, row in missed[start:start + 10]))
+    if macro_def:
+        count, shares = macro_shares(macro_def)
+        print()
+        print(f"Windows by the share that the {count} macros of {macro_def} cover")
+        print(f"{'macro share':<14} {'windows':>7} {'reached':>7} {'share':>6}")
+        for label, low, high in (("none", 0.0, 1e-9), ("up to half", 1e-9, 0.5), ("over half", 0.5, 0.999),
+                                 ("whole", 0.999, 2.0)):
+            group = [cell for cell, share in shares.items() if low <= share < high]
+            reached = [cell for cell in group if cell in covered]
+            print(f"{label:<14} {len(group):>7} {len(reached):>7} "
+                  f"{(100.0 * len(reached) / len(group)) if group else 0.0:>5.1f}%")
 
 
 if __name__ == "__main__":
