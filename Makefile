@@ -105,7 +105,7 @@ ci_1_3:
 # outline against release 1.3's layout. The grade's layout is built on cores
 # 8 to 14 while ci_1_3 runs, so the layout steps here find it done.
 ci_1_4:
-	$(MAKE) sdc_1g25_check
+	$(MAKE) sdc_1g25_check sdc_1g25_check_selftest
 	signoff run $(CONFIG_1G25) --only lock,design,bench,coverage -j 4 --out $(CI_DIR)/function_1g25
 	$(MAKE) place_1g25
 	signoff run $(CONFIG_1G25) --early $(GRADE_DIR)/placed.def --out $(CI_DIR)/early_1g25

@@ -8,7 +8,8 @@ failing case, its severity, the fix now in *Velourite-LLX plan* (or the reason
 for none) and the bench run, assertion, model or check that covers it. DR-1 to
 DR-12 come from the review of the architecture, DR-13 to DR-17 from the second
 review of its clocking and resets, and DR-18 onward from a check of the plan's
-floorplan, budgets and resets. DR-26 to DR-28 come from the protocol models.
+floorplan, budgets and resets. DR-26 to DR-28 come from the protocol models,
+and DR-29 and DR-30 from a review of the 1.25 GHz grade.
 The status gives what the covering run showed at the landing of the routed
 layout.
 
@@ -305,4 +306,28 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
      - serious
      - New writes stay stopped until the replay's read pipeline is empty.
      - replay rewind model, nak and replay runs
+     - passes
+   * - DR-29
+     - In the 1.25 GHz grade, ``REPLAY_TIMEOUT`` at its reset value (512
+       cycles) expires after 409.6 ns instead of 461.3 ns. An Ack sent by the
+       far end 360 ns after it takes a TLP is decoded about 434 ns after the
+       TLP is written, so the timer expires and replays TLPs that the far end
+       already holds. ``ACK_DELAY`` and the event time stamp shrink the same
+       way, and ``ID`` is the same in both grades.
+     - serious
+     - No RTL change, since the grade keeps release 1.3's registers and
+       ``ID``. The interface gives each field that counts core cycles in both
+       grades, with 0x0240 for release 1.3's timeout, and the integration
+       notes ask the chip to give software the grade.
+     - not covered by any run
+     - open
+   * - DR-30
+     - The crossings were bounded at 0.8 ns because 0.8 + 0.06 ns of skew
+       stays below 0.9009 ns. At a 0.8 ns period that sum is 0.86 ns, so the
+       bits of one Gray step could be sampled a cycle apart, and the grade's
+       limits still allow a 0.8 ns bound.
+     - minor
+     - The grade's constraints bound the crossings at 0.7 ns, and a check
+       holds the bound plus 60 ps below the core period.
+     - ``make sdc_1g25_check`` and its self-test, in CI
      - passes

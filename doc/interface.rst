@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.11 GHz
+     - core clock, 1.11 GHz, or 1.25 GHz in the 1.25 GHz grade (release 1.4)
    * - ``lnk_clk``
      - in
      - 1
@@ -463,9 +463,30 @@ has:
      - 0x4C4C5801
      -
    * - 2
-     - 1.2, 1.3
+     - 1.2, 1.3, 1.4
      - 0x4C4C5802
      - ``CONTROL.CLEAR_COUNTERS``
+
+Release 1.4, the 1.25 GHz grade, has release 1.3's registers and ``ID``, so
+``ID`` does not tell the two grades apart. Three fields count core cycles, so
+their time follows the grade, and software must learn the grade from the
+chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - At 1.11 GHz
+     - At 1.25 GHz
+   * - ``REPLAY_TIMEOUT`` at its reset value, 0x0200
+     - 461.3 ns
+     - 409.6 ns (0x0240 gives 460.8 ns)
+   * - ``ACK_DELAY`` at its largest value, 255
+     - 229.7 ns
+     - 204.0 ns
+   * - event record time stamp, one count; 2^32 counts
+     - 0.9009 ns; 3.869 s
+     - 0.800 ns; 3.436 s
 
 Error injection. A bit written 1 to ``INJECT`` arms one injection, and reads 1
 until it is applied. ``LCRC`` inverts bit 0 of the LCRC of the next new TLP, in

@@ -263,7 +263,7 @@ Clocking
      - Entry
      - Drives
    * - ``core_clk``
-     - 0.9009 ns
+     - 0.9009 ns (0.800 ns in the 1.25 GHz grade)
      - north edge, x 106.4
      - the five regional gates and the ungated branch
    * - ``lnk_clk``
@@ -541,8 +541,9 @@ rate. The other 52 beats let the transmit FIFO keep the link busy for 52 ns
 when the core pauses, for example for the 8-cycle Nak turnaround. On the
 receive side the same spare lets the checker stop for 52 ns before
 ``lnk_rx_ready`` falls. The backlog then drains at 1.111 - 1.0 = 0.111
-beats/ns, or 52 beats in about 470 ns. The depth also matches the
-``fakeregfile_64x64`` macro.
+beats/ns, or 52 beats in about 470 ns. In the 1.25 GHz grade the core moves
+1.25 beats/ns, and the backlog drains at 0.25 beats/ns, in about 210 ns. The
+depth also matches the ``fakeregfile_64x64`` macro.
 
 Host FIFOs. A download word is seen by the core end after the write pointer
 register (2 ns) and its synchronizer (2.7 ns), and the freed entry returns
@@ -574,7 +575,8 @@ far end has about 437 ns to return the Ack before new TLPs wait. With one-beat
 TLPs the 256-TLP limit binds at 256 ns, which leaves about 181 ns. Both limits
 stay far inside the 2,048 outstanding sequence numbers that the 12-bit space
 allows. The start-beat table has one entry per outstanding TLP, indexed by
-``seq[7:0]``. The replay timer resets to 512 core cycles (461 ns) and restarts
+``seq[7:0]``. The replay timer resets to 512 core cycles (461 ns, or 410 ns in
+the 1.25 GHz grade) and restarts
 at every purging Ack, so at line rate it expires only when Acks stop.
 
 Credits
@@ -649,10 +651,13 @@ The bound must be below the fastest launching period, 0.9009 ns, so that the
 bits of one Gray step cannot be sampled a cycle apart. The launching flops of a
 core pointer can differ in clock arrival by up to the 60 ps skew, so the bits
 of one step arrive within 0.8 + 0.06 = 0.86 ns, which is still below 0.9009 ns.
+The 1.25 GHz grade bounds them at 0.7 ns, so that 0.7 + 0.06 = 0.76 ns stays
+below its 0.8 ns period (``make sdc_1g25_check`` holds it).
 The capture then sees either the old or the new pointer. Pointers launched on
 ``lnk_clk`` (1.0 ns) and ``hst_clk`` (2.0 ns) have more margin. Handshake data
-and reset levels are held for at least two receiving cycles (1.8 ns in core)
-before the synchronized control is used, so 0.8 ns settles them.
+and reset levels are held for at least two receiving cycles (1.8 ns in core,
+1.6 ns in the grade) before the synchronized control is used, so the bound
+settles them.
 
 The reference queues are written and read through two gates of the same
 ``core_clk`` and are timed as ordinary synchronous paths.
@@ -1207,7 +1212,8 @@ reports the beats accepted at the link ports, times 64 bytes, over the elapsed
 time (``bench_link_tx_gbytes_per_s``, ``bench_link_rx_gbytes_per_s``, at least
 63). The line-rate run clocks ``lnk_clk`` at the core period, so that the link
 no longer binds and the core side does, and reports the same quantity as
-``bench_tx_gbytes_per_s`` and ``bench_rx_gbytes_per_s`` (at least 70). Both
+``bench_tx_gbytes_per_s`` and ``bench_rx_gbytes_per_s`` (at least 70, or 79
+in the 1.25 GHz grade, where one beat per cycle is 80 GB/s). Both
 use MWr and CplD streams, whose returned traffic equals the traffic sent,
 because an MRd of 64 dwords returns five beats of completions for its one beat
 (DR-21).

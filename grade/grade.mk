@@ -9,7 +9,7 @@ GRADE_THREADS ?= 7
 # The run whose figures the release records
 GRADE_RUN ?= O
 
-.PHONY: sdc_1g25 sdc_1g25_check synth_1g25 place_1g25 cts_1g25 global_route_1g25 final_1g25 grade_pins_check
+.PHONY: sdc_1g25 sdc_1g25_check sdc_1g25_check_selftest synth_1g25 place_1g25 cts_1g25 global_route_1g25 final_1g25 grade_pins_check
 
 # Write the grade's functional constraints from release 1.3's
 # Only the core period and the crossing bound change. The bound stays 100 ps
@@ -27,12 +27,33 @@ sdc_1g25:
 	$(grade_sdc) > $(GRADE_SDC)
 	@echo "sdc 1g25: wrote $(GRADE_SDC)"
 
+# Hold the crossing bound and the 60 ps skew limit below the core period, so
+# that the bits of one Gray step cannot be sampled a cycle apart: $(1) SDC
+crossing_bound_check = awk ' \
+  /^create_clock -name core_clk / { for (i = 1; i < NF; i++) if ($$i == "-period") period = $$(i + 1) } \
+  /^set crossing_limit / { bound = $$3 } \
+  END { \
+    if (period == "" || bound == "") { print "sdc 1g25: FAIL, no core period or crossing bound in $(1)"; exit 1 } \
+    if (bound + 60 >= period) { printf "sdc 1g25: FAIL, crossing bound %s ps and 60 ps of skew reach the core period %s ps\n", bound, period; exit 1 } \
+    printf "sdc 1g25: crossing bound %s ps and 60 ps of skew stay below the core period %s ps\n", bound, period \
+  }' $(1)
+
 sdc_1g25_check:
 	@mkdir -p $(GRADE_DIR)
 	$(grade_sdc) > $(GRADE_DIR)/func_1g25.sdc
 	cmp $(GRADE_DIR)/func_1g25.sdc $(GRADE_SDC)
 	@test $$(diff constraints/func.sdc $(GRADE_SDC) | grep -c '^>') -eq 6 || { echo "sdc 1g25: FAIL, expected six changed lines"; exit 1; }
+	@$(call crossing_bound_check,$(GRADE_SDC))
 	@echo "sdc 1g25: $(GRADE_SDC) is release 1.3's with the 0.8 ns period and the 700 ps crossing bound"
+
+# Show the bound check failing on the grade's constraints with release 1.3's
+# 800 ps bound
+sdc_1g25_check_selftest:
+	@mkdir -p $(GRADE_DIR)
+	sed 's/^set crossing_limit 700$$/set crossing_limit 800/' $(GRADE_SDC) > $(GRADE_DIR)/func_1g25_bound_800.sdc
+	! cmp -s $(GRADE_DIR)/func_1g25_bound_800.sdc $(GRADE_SDC)
+	! $(call crossing_bound_check,$(GRADE_DIR)/func_1g25_bound_800.sdc)
+	@echo "sdc 1g25 self-test: the bound check failed as expected on an 800 ps bound"
 
 # Synthesis of release 1.3's RTL at the grade's period
 synth_1g25: $(GRADE_DIR)/synth/velourite_llx.v
