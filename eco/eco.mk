@@ -108,5 +108,5 @@ eco_equivalence_selftest: $(ECO_DIR)/synth/velourite_llx.v
 	  > $(ECO_LOGS)/equivalence_selftest.log 2>&1
 	@grep -q "^equivalence: FAIL, NOT-EQUIVALENT" $(ECO_LOGS)/equivalence_selftest.log \
 	  || { tail -5 $(ECO_LOGS)/equivalence_selftest.log; echo "equivalence self-test: FAIL, release 1.1's netlist was not found different"; exit 1; }
-	@grep -m3 "Found difference\|suspect" $(ECO_DIR)/equivalence_selftest/eqcheck.out | cut -c1-200
+	@$(call equivalence_first_difference,$(ECO_DIR)/equivalence_selftest)
 	@echo "equivalence self-test: release 1.1's netlist differs from release 1.2's synthesis, as it must"
