@@ -551,3 +551,54 @@ The cell activity comes from the testbench's workload run, which holds every
 clock at its nominal period and keeps the link busy both ways. The SRAMs and
 register files have only typical models, and their power is the
 specification's figure per macro, so the power and the drop are estimates.
+
+1.25 GHz grade
+--------------
+
+Release 1.4 is the 1.25 GHz grade of release 1.3. It drops into the same
+place: the outline, the pins with their layers, positions and order, the
+ports and the supply straps are release 1.3's, and sign-off's frozen check
+holds them to release 1.3's final DEF. The function, the register map and
+``ID`` (0x4C4C5802) are release 1.3's. What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - ``core_clk`` period
+     - 0.9009 ns (1.11 GHz)
+     - 0.800 ns (1.25 GHz)
+   * - core-side throughput, each way
+     - 71.04 GB/s
+     - 80.00 GB/s
+   * - bound of the crossings, the resets and ``scan_in`` (setup arcs of the
+       timing models)
+     - 800 ps
+     - 700 ps
+   * - time of the fields that count core cycles (``REPLAY_TIMEOUT``,
+       ``ACK_DELAY``, the event record time stamp)
+     - 0.9009 ns a count
+     - 0.800 ns a count, with the same ``ID``; the chip must give software
+       the grade (Velourite-LLX interface, Registers)
+   * - constraints
+     - ``constraints/func.sdc``
+     - ``constraints/func_1g25.sdc``, generated from release 1.3's
+   * - layout
+     - run M
+     - run O, every mask drawn again
+   * - ``core_clk`` insertion at the latest sink, SS
+     - 337.3 ps
+     - 345.2 ps
+   * - power at the workload, typical corner (estimate)
+     - 237.71 mW
+     - 243.80 mW
+
+``lnk_clk``, ``hst_clk``, ``scan_clk``, the uncertainties, the port budgets,
+the resets, the scan chains and the IR-drop share are unchanged. ``make
+handoff_1_4`` builds the grade's views under ``build/handoff_1g25/``, the
+same set of files as ``make handoff``. Its timing models, SPEF and
+stand-alone SDC belong to run O and the 0.8 ns period, so the chip must not
+mix them with release 1.3's. The LEF written from run O equals release 1.3's
+hand-off LEF byte for byte.

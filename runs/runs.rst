@@ -149,3 +149,22 @@ the drawn-width figures are on the router's extraction of the final layout.
      - 0
      - 212.8 x 276.5 die, 66.14% utilization, 237.71 mW
      - Release 1.3
+   * - N: release 1.3's RTL at 0.8 ns, a new layout in release 1.3's
+       outline and pins
+     - GDS
+     - +55.0 (drawn width +58.4)
+     - 0
+     - +7.9
+     - 262 edges, free tracks
+     - 0
+     - 212.8 x 276.5 die, 66.60% utilization
+     - Release 1.4, Fixes and what each gained
+   * - O: run N with the routed ECO's setup target at 25 ps; release 1.4
+     - GDS
+     - +36.4 (drawn width +31.7)
+     - 0
+     - +7.8 (``shift`` +7.8; drawn width ``shift`` +2.7)
+     - run N's
+     - 0
+     - 212.8 x 276.5 die, 66.36% utilization, 243.80 mW
+     - Release 1.4

@@ -588,3 +588,79 @@ and the hand-off (14 files). ``make signoff_1_3`` exited 0. The unit tests of
 the surviving mutants, added after the release run (commit cadea2c), then
 passed on release 1.3's RTL in the same checkout, and each self-test failed
 its mutant as it must.
+
+Release 1.4
+-----------
+
+``make signoff_1_4`` from a clean checkout with an empty home folder, on
+pinned cores, at commit 981b08a. The layouts of release 1.3 (run M, seven
+threads on cores 8 to 14) and of the grade (run O, seven threads on cores 0
+to 6) were built side by side in that checkout at commit 6cad717, with the
+commands of the target's first step, while the rows were being recorded;
+the commits from there to 981b08a change only the CI target, the plan, the
+DRC window map, the power breakdown's label and the recorded rows, none of
+them an input of the layouts, so the target found both built. Both
+final DEFs equal the working builds' byte for byte (SHA-256 9281c73e for run
+O, 529c29e8 for run M). The target then compared the grade's constraints and
+pins, wrote the views and ran ``signoff run signoff/velourite_llx_1g25.toml
+--release -j 10``. It ended SIGNOFF PASS, with the lock (3 of 3 items, the
+grade's limits among them), frozen (0 changes in each of its four items
+against release 1.3's final DEF), the six goals (``power_mw`` 243.80 against
+at most 268, core-side throughput 80 GB/s against at least 79, and the
+outline of 58,839 um2), the two
+seeded reset faults and record (20 of 20 figures within 2%) among the 31
+checks that passed. The slowest check, sdc, ended at 4,556 s. The lines as
+printed, notes left out:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 69 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 139 s
+   PASS  bench        18 of 18 items passed, 166 s
+   PASS  design       14 of 14 items passed, 272 s
+   PASS  coverage     3 of 3 items passed, 368 s
+   PASS  equiv        6 of 6 items passed, 410 s
+   PASS  frozen       4 of 4 items passed, 626 s
+   PASS  placement    4 of 4 items passed, 628 s
+   PASS  crossings    8 of 8 items passed, 853 s
+   PASS  lvs          7 of 7 items passed, 932 s
+   PASS  gatesim      24 of 24 items passed, 1023 s
+   PASS  grid         7 of 7 items passed, 1098 s
+   PASS  electrical   13 of 13 items passed, 1170 s
+   PASS  parasitics   3 of 3 items passed, 1176 s
+   PASS  slack        45 of 45 items passed, 1187 s
+   PASS  corners      11 of 11 items passed, 1188 s
+   PASS  rtl          7 of 7 items passed, 1294 s
+   PASS  power        6 of 6 items passed, 1333 s
+   PASS  macros       23 of 23 items passed, 1869 s
+   PASS  mutants      2 of 2 items passed, 1969 s
+   PASS  ir           2 of 2 items passed, 1973 s
+   PASS  drc          3 of 3 items passed, 2000 s
+   PASS  routing      6 of 6 items passed, 2280 s
+   PASS  exceptions   3 of 3 items passed, 4553 s
+   PASS  clocks       13 of 13 items passed, 4554 s
+   PASS  constrained  19 of 19 items passed, 4554 s
+   PASS  sdc          25 of 25 items passed, 4556 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 224 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS velourite_llx_1g25: 31 passed; not applicable: antenna, rebuilt, levels
+
+The other steps of ``make signoff_1_4`` ran after the sign-off in the same
+checkout on the same layout and passed: the power breakdown (equal to
+``runs/power_1g25.txt`` line for line), the jitter build at 0.8 ns (0 of 36
+runs failed), the power-on runs at 0.8 ns (0 of 3 seeds failed), the
+revision runs at 0.8 ns with the grade's routed netlist (0 unexpected
+outcomes, 0 skipped), the counter clear unit test and the unit tests of the
+four surviving mutants on release 1.3's RTL with their self-tests, the
+three-link equivalence (each link EQUIVALENT) and its self-test, the
+project's checks (trunk and enable reports, drawn-width timing, cells, scan
+shift through 24 chains, four-state run) under the grade's constraints and
+the clock report's self-test, the hand-off SDC comparison (0.00 ps largest
+difference in all four cases) and the hand-off (14 files). Its LEF equals
+release 1.3's hand-off LEF byte for byte. ``make signoff_1_4`` ran for 103
+minutes and exited 0.
