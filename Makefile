@@ -22,6 +22,7 @@ LAYOUT_SPEF ?= $(CHECK_DESIGN)/final.spef
 -include grade/grade.mk
 -include grade/profile.mk
 -include tests/ctrl_clear/ctrl_clear.mk
+-include tests/far_end/far_end.mk
 -include tests/reset_sync/reset_sync.mk
 -include tests/clock_hold/clock_hold.mk
 -include tests/gen_busy/gen_busy.mk
@@ -101,12 +102,14 @@ ci_1_3:
 	signoff run $(CONFIG_1_3) --only frozen --out $(CI_DIR)/frozen_1_3
 
 # Release 1.4 in CI: the grade's constraints and function checks at 0.8 ns,
+# the far-end runs on both sides of each replay boundary (DR-29),
 # its layout through routing with the early checks, and the frozen pins and
 # outline against release 1.3's layout. The grade's layout is built on cores
 # 8 to 14 while ci_1_3 runs, so the layout steps here find it done.
 ci_1_4:
 	$(MAKE) sdc_1g25_check sdc_1g25_check_selftest
 	signoff run $(CONFIG_1G25) --only lock,design,bench,coverage -j 4 --out $(CI_DIR)/function_1g25
+	$(MAKE) far_end far_end_selftest
 	$(MAKE) place_1g25
 	signoff run $(CONFIG_1G25) --early $(GRADE_DIR)/placed.def --out $(CI_DIR)/early_1g25
 	$(MAKE) final_1g25
@@ -203,6 +206,7 @@ signoff_1_4:
 	$(MAKE) -f tb/jitter.mk bench_jitter JITTER_DESIGN=design_1g25.json
 	$(MAKE) -f tb/bench.mk bench_power_on BENCH_DESIGN=design_1g25.json
 	$(MAKE) -f tb/bench.mk bench_revision BENCH_DESIGN=design_1g25.json REVISION_NETLIST=$(GRADE_DIR)/final.v
+	$(MAKE) far_end far_end_selftest
 	$(MAKE) ctrl_clear ctrl_clear_selftest RTL_DIR=$(RTL_1_3_DIR)/rtl
 	$(MAKE) $(UNIT_TESTS_1_3) RTL_DIR=$(RTL_1_3_DIR)/rtl
 	$(MAKE) grade_equivalence grade_equivalence_selftest

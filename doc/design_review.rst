@@ -313,14 +313,18 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
        far end 360 ns after it takes a TLP is decoded about 434 ns after the
        TLP is written, so the timer expires and replays TLPs that the far end
        already holds. ``ACK_DELAY`` and the event time stamp shrink the same
-       way, and ``ID`` is the same in both grades.
+       way, and ``ID`` is the same in both grades. (The far-end test puts
+       the boundary at an Ack delay of 397 to 398 link cycles: the block's
+       own part of the round trip is about 13 ns, not 74.)
      - serious
      - No RTL change, since the grade keeps release 1.3's registers and
        ``ID``. The interface gives each field that counts core cycles in both
        grades, with 0x0240 for release 1.3's timeout, and the integration
        notes ask the chip to give software the grade.
-     - not covered by any run
-     - open
+     - the far-end test, ``make far_end``, added after the release run
+     - open: at the reset value the grade replays once the far end's Ack
+       comes 398 link cycles after the TLP, against 448 at 1.11 GHz; with
+       0x0240 the grade's boundary is 448 too
    * - DR-30
      - The crossings were bounded at 0.8 ns because 0.8 + 0.06 ns of skew
        stays below 0.9009 ns. At a 0.8 ns period that sum is 0.86 ns, so the

@@ -595,6 +595,16 @@ holds them to release 1.3's final DEF. The function, the register map and
      - 237.71 mW
      - 243.80 mW
 
+The replay timer is the field that the link partner can see (DR-29). The
+far-end test (``make far_end``, the whole block on release 1.3's RTL with
+the bench's link partner, run at both periods after the release run) sends
+bursts from an idle link to a far end that sends each Ack a set number of
+link cycles after it takes a TLP. With ``REPLAY_TIMEOUT`` at its reset value, the grade
+replays from an Ack delay of 398 link cycles (396 did not), and release 1.3
+from 448 (446 did not). With ``REPLAY_TIMEOUT`` written to 0x0240 the
+grade's boundary is 448 as well. A chip that uses the grade with a far end
+whose Acks may come later than about 396 ns should write 0x0240 at start.
+
 ``lnk_clk``, ``hst_clk``, ``scan_clk``, the uncertainties, the port budgets,
 the resets, the scan chains and the IR-drop share are unchanged. ``make
 handoff_1_4`` builds the grade's views under ``build/handoff_1g25/``, the

@@ -371,5 +371,10 @@ Not checked
 - DRC is sampled: 355 of the 616 windows of run O's GDS were checked in nine
   draws, 261 in none, among them all 109 windows that lie wholly over a
   macro (DRC coverage).
-- No run covers a far end whose Ack comes later than the grade's replay
-  timeout at its reset value (DR-29).
+- No run of the release covered a far end whose Ack comes later than the
+  grade's replay timeout at its reset value (DR-29). The far-end test,
+  added to ``make signoff_1_4`` and CI after the release run, covers it on
+  release 1.3's RTL: at the reset value the grade replays from an Ack delay
+  of 398 link cycles (396 did not), release 1.3 from 448 (446 did not), and
+  the grade with 0x0240 written from 448 as well (``make far_end``, logs
+  under ``build/far_end/``).
