@@ -315,7 +315,7 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
        already holds. ``ACK_DELAY`` and the event time stamp shrink the same
        way, and ``ID`` is the same in both grades. (The far-end test puts
        the boundary at an Ack delay of 397 to 398 link cycles: the block's
-       own part of the round trip is about 13 ns, not 74.)
+       own part of the round trip is 12 to 15 ns, not 74.)
      - serious
      - No RTL change, since the grade keeps release 1.3's registers and
        ``ID``. The interface gives each field that counts core cycles in both

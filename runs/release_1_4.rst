@@ -7,7 +7,9 @@ release 1.3's RTL, under ``constraints/func_1g25.sdc`` (``core_clk`` at
 0.800 ns). It was built on seven pinned threads in working folders, run N up
 to detailed routing and run O from run N's routed database on, and again
 from a clean checkout for the release run, which rebuilt its final DEF byte
-for byte (Sign-off excerpts, Release 1.4). The figures below are from the
+for byte (Sign-off excerpts, Release 1.4), and once more from nothing in a
+repeat of the release run at 232bf1c (Sign-off excerpts, Release 1.4,
+repeated). The figures below are from the
 recording run of sign-off on run O (``--record``, every check) and the
 project's checks, unless a line names the release run.
 

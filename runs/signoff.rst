@@ -664,3 +664,27 @@ the clock report's self-test, the hand-off SDC comparison (0.00 ps largest
 difference in all four cases) and the hand-off (14 files). Its LEF equals
 release 1.3's hand-off LEF byte for byte. ``make signoff_1_4`` ran for 103
 minutes and exited 0.
+
+Release 1.4, repeated
+---------------------
+
+``make signoff_1_4`` ran again from a clean checkout at commit 232bf1c, with
+an empty home folder, after the far-end test (DR-29) had been added to the
+target and the landing's CI had stopped on a full disk. This time the target
+built both layouts itself from nothing, in about ten minutes side by side,
+and both final DEFs equal the first run's byte for byte (SHA-256 9281c73e
+for run O, 529c29e8 for run M). ``signoff run
+signoff/velourite_llx_1g25.toml --release -j 10`` ended with the same
+verdict and the same figures as the first run, the RTL simulation time
+alone aside:
+
+::
+
+   SIGNOFF PASS velourite_llx_1g25: 31 passed; not applicable: antenna, rebuilt, levels
+
+The slowest check, sdc, ended at 4,484 s. The steps after the sign-off
+passed as in the first run, with the far-end test added (0 of 6 cases failed,
+and its self-test failed the wrong expected outcome on the expiry count),
+and the hand-off SDC comparison again found 0.00 ps of difference in all
+four cases. ``make signoff_1_4`` ran for 114 minutes and exited 0.
+
