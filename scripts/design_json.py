@@ -73,6 +73,14 @@ design_1_3["files"] = [f.replace("rtl/", RELEASE_1_3_RTL + "/", 1) for f in rtl]
 design_1_3["inc"] = [RELEASE_1_3_RTL]
 design_1_3["bench"]["inc"] = [RELEASE_1_3_RTL]
 
+# Release 1.5 is release 1.3's RTL with the patches of fixes/ applied by make
+# to a copy under build/rtl_1_5 (fixes/fixes.mk).
+RELEASE_1_5_RTL = "build/rtl_1_5/rtl"
+design_1_5 = json.loads(json.dumps(design_1_3))
+design_1_5["files"] = [f.replace("rtl/", RELEASE_1_5_RTL + "/", 1) for f in rtl]
+design_1_5["inc"] = [RELEASE_1_5_RTL]
+design_1_5["bench"]["inc"] = [RELEASE_1_5_RTL]
+
 # Release 1.4 is release 1.3's RTL with a 0.8 ns core clock. The bench takes
 # the core period from the first clock here.
 design_1g25 = json.loads(json.dumps(design_1_3))
@@ -81,7 +89,8 @@ design_1g25["flow"]["sdc"] = ["constraints/func_1g25.sdc"]
 
 status = 0
 for name, content in (("design.json", design), ("design_1_2.json", design_1_2),
-                      ("design_1_3.json", design_1_3), ("design_1g25.json", design_1g25)):
+                      ("design_1_3.json", design_1_3), ("design_1_5.json", design_1_5),
+                      ("design_1g25.json", design_1g25)):
     text = json.dumps(content, indent=2) + "\n"
     target = root / name
     if "--check" in sys.argv:
