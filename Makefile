@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/velourite_llx.toml
 CONFIG_1_2 := signoff/velourite_llx_1_2.toml
-CONFIG_1_3 := signoff/velourite_llx_1_3.toml
+CONFIG_1_5 := signoff/velourite_llx_1_5.toml
 CONFIG_1G25 := signoff/velourite_llx_1g25.toml
 CI_DIR := build/ci
 
@@ -29,7 +29,7 @@ LAYOUT_SPEF ?= $(CHECK_DESIGN)/final.spef
 -include tests/gen_busy/gen_busy.mk
 -include tests/memory_gates/memory_gates.mk
 
-.PHONY: design-json lint function ci ci_1_2 ci_1_3 ci_1_4 signoff handoff flow-gate-selftest signoff_1_2 handoff_1_2 signoff_1_3 handoff_1_3 signoff_1_4 handoff_1_4
+.PHONY: design-json lint function ci ci_1_2 ci_1_5 ci_1_6 signoff handoff flow-gate-selftest signoff_1_2 handoff_1_2 signoff_1_5 handoff_1_5 signoff_1_6 handoff_1_6
 
 # Regenerate design.json from the file lists
 design-json:
@@ -63,11 +63,11 @@ ci:
 	$(MAKE) -j 4 handoff_sdc_check TOOL_THREADS=2
 	$(MAKE) handoff_sdc_selftest TOOL_THREADS=2
 	$(MAKE) ci_1_2
-	$(MAKE) rtl_1_3
+	$(MAKE) rtl_1_5
 	$(MAKE) final_1g25 GRADE_CPUS=8-14 > build/ci_1g25_layout.log 2>&1 & grade=$$!; \
-	$(MAKE) ci_1_3; status=$$?; \
+	$(MAKE) ci_1_5; status=$$?; \
 	wait $$grade || { tail -20 build/ci_1g25_layout.log; exit 1; }; exit $$status
-	$(MAKE) ci_1_4
+	$(MAKE) ci_1_6
 
 # Release 1.2 in CI: its RTL's function checks, the ECO on the layout just
 # built, its equivalence, the frozen layers and the project's checks
@@ -86,28 +86,35 @@ ci_1_2:
 
 # Unit tests of the mutants that survive the bench, each with its self-test
 UNIT_TESTS := reset_sync reset_sync_selftest clock_hold clock_hold_selftest gen_busy gen_busy_selftest
-UNIT_TESTS_1_3 := $(UNIT_TESTS) memory_gates memory_gates_selftest
+UNIT_TESTS_1_5 := $(UNIT_TESTS) memory_gates memory_gates_selftest
 
-# Release 1.3 in CI: its RTL's function checks, the unit tests,
-# its layout through routing with the early checks, and the frozen pins and
-# outline against the release 1.2 layout just built
-ci_1_3:
-	$(MAKE) rtl_1_3
-	signoff run $(CONFIG_1_3) --only lock,design,bench,coverage -j 4 --out $(CI_DIR)/function_1_3
-	$(MAKE) ctrl_clear ctrl_clear_selftest RTL_DIR=$(RTL_1_3_DIR)/rtl
-	$(MAKE) $(UNIT_TESTS_1_3) RTL_DIR=$(RTL_1_3_DIR)/rtl
-	$(MAKE) place_1_3
-	signoff run $(CONFIG_1_3) --early $(LP_DIR)/placed.def --out $(CI_DIR)/early_1_3
-	$(MAKE) final_1_3
+# Whole-block tests of the mended faults, each with its self-test on release
+# 1.3's RTL
+FIX_TESTS := arbiter_reserve arbiter_reserve_selftest tag_error tag_error_selftest initfc_repeat initfc_repeat_selftest
+
+# Release 1.5 in CI: its RTL's function checks, the unit and fault tests, its
+# layout through routing with the early checks and the flow gate, and the
+# frozen pins and outline against the release 1.2 layout just built
+ci_1_5:
+	$(MAKE) rtl_1_5
+	signoff run $(CONFIG_1_5) --only lock,design,bench,coverage -j 4 --out $(CI_DIR)/function_1_5
+	$(MAKE) ctrl_clear ctrl_clear_selftest RTL_DIR=$(RTL_1_5_DIR)/rtl
+	$(MAKE) $(UNIT_TESTS_1_5) RTL_DIR=$(RTL_1_5_DIR)/rtl
+	$(MAKE) $(FIX_TESTS)
+	$(MAKE) place_1_5
+	signoff run $(CONFIG_1_5) --early $(LP_DIR)/placed.def --out $(CI_DIR)/early_1_5
+	$(MAKE) final_1_5
+	python3 scripts/flow_gate.py $(LP_DIR)/logs signoff/pending
 	$(MAKE) lp_pins_check
-	signoff run $(CONFIG_1_3) --only frozen --out $(CI_DIR)/frozen_1_3
+	signoff run $(CONFIG_1_5) --only frozen --out $(CI_DIR)/frozen_1_5
 
-# Release 1.4 in CI: the grade's constraints and function checks at 0.8 ns,
+# Release 1.6 in CI: the grade's constraints and function checks at 0.8 ns,
 # the far-end runs on both sides of each replay boundary (DR-29),
-# its layout through routing with the early checks, and the frozen pins and
-# outline against release 1.3's layout. The grade's layout is built on cores
-# 8 to 14 while ci_1_3 runs, so the layout steps here find it done.
-ci_1_4:
+# its layout through routing with the early checks and the flow gate, and the
+# frozen pins and outline against release 1.5's layout. The grade's layout is
+# built on cores 8 to 14 while ci_1_5 runs, so the layout steps here find it
+# done.
+ci_1_6:
 	$(MAKE) sdc_1g25_check sdc_1g25_check_selftest
 	signoff run $(CONFIG_1G25) --only lock,design,bench,coverage -j 4 --out $(CI_DIR)/function_1g25
 	$(MAKE) far_end far_end_selftest
@@ -152,70 +159,74 @@ signoff_1_2: final
 handoff_1_2: final
 	$(MAKE) eco_handoff
 
-# Whole sign-off of release 1.3, a new layout with memory clock gates in
-# release 1.2's outline and pins, at the release bars, with the project's
-# checks and the hand-off. Release 1.1's layout (eight threads) and release
-# 1.3's (seven) are built side by side, each at the thread count of its
-# recorded run, then the release 1.2 ECO that gives the frozen start.
+# Whole sign-off of release 1.5, a new layout of the mended RTL in release
+# 1.2's outline and pins, at the release bars, with the project's checks and
+# the hand-off. Release 1.1's layout (eight threads) and release 1.5's (seven)
+# are built side by side, each at the thread count of its recorded run, then
+# the release 1.2 ECO that gives the frozen start.
 LP_CPUS ?= 8-14
 LP_THREADS ?= 7
-# SIGNOFF_1_3_FLAGS=--record renews release 1.3's rows of runs/signoff.csv
+# SIGNOFF_1_5_FLAGS=--record renews release 1.5's rows of runs/signoff.csv
 # instead; the command takes --record only outside a release run, and a
 # recording run must hold every check that gives a recorded figure
-SIGNOFF_1_3_FLAGS ?= --release
-signoff_1_3:
-	$(MAKE) rtl_1_3
+SIGNOFF_1_5_FLAGS ?= --release
+signoff_1_5:
+	$(MAKE) rtl_1_5
 	mkdir -p build
-	$(MAKE) final TOOL_CPUS=0-7 BACK_END_CPUS=0-7 TOOL_THREADS=8 > build/signoff_1_3_base.log 2>&1 & base=$$!; \
-	$(MAKE) final_1_3 TOOL_CPUS=$(LP_CPUS) BACK_END_CPUS=$(LP_CPUS) TOOL_THREADS=$(LP_THREADS); status=$$?; \
-	wait $$base || { tail -20 build/signoff_1_3_base.log; exit 1; }; exit $$status
+	$(MAKE) final TOOL_CPUS=0-7 BACK_END_CPUS=0-7 TOOL_THREADS=8 > build/signoff_1_5_base.log 2>&1 & base=$$!; \
+	$(MAKE) final_1_5 TOOL_CPUS=$(LP_CPUS) BACK_END_CPUS=$(LP_CPUS) TOOL_THREADS=$(LP_THREADS); status=$$?; \
+	wait $$base || { tail -20 build/signoff_1_5_base.log; exit 1; }; exit $$status
 	$(MAKE) eco_final synth_1_2
+	python3 scripts/flow_gate.py $(LP_DIR)/logs signoff/pending
 	$(MAKE) lp_pins_check
 	$(MAKE) views BUILD_DIR=$(LP_DIR) -o $(LP_DIR)/final.gds
-	signoff run $(CONFIG_1_3) $(SIGNOFF_1_3_FLAGS) -j 10 --out build/signoff/velourite_llx_1_3
+	signoff run $(CONFIG_1_5) $(SIGNOFF_1_5_FLAGS) -j 10 --out build/signoff/velourite_llx_1_5
 	$(MAKE) lp_power_breakdown
-	$(MAKE) -f tb/jitter.mk bench_jitter JITTER_DESIGN=design_1_3.json
-	$(MAKE) -f tb/bench.mk bench_power_on BENCH_DESIGN=design_1_3.json
+	$(MAKE) -f tb/jitter.mk bench_jitter JITTER_DESIGN=design_1_5.json
+	$(MAKE) -f tb/bench.mk bench_power_on BENCH_DESIGN=design_1_5.json
 	$(MAKE) -f tb/bench.mk bench_revision REVISION_NETLIST=$(LP_DIR)/final.v
-	$(MAKE) ctrl_clear ctrl_clear_selftest RTL_DIR=$(RTL_1_3_DIR)/rtl
-	$(MAKE) $(UNIT_TESTS_1_3) RTL_DIR=$(RTL_1_3_DIR)/rtl
+	$(MAKE) ctrl_clear ctrl_clear_selftest RTL_DIR=$(RTL_1_5_DIR)/rtl
+	$(MAKE) $(UNIT_TESTS_1_5) RTL_DIR=$(RTL_1_5_DIR)/rtl
+	$(MAKE) $(FIX_TESTS)
 	$(MAKE) lp_equivalence lp_equivalence_selftest
 	$(MAKE) lp_checks lp_clock_report_selftest
 	$(MAKE) lp_handoff_sdc_check
 	$(MAKE) lp_handoff
 
-handoff_1_3:
-	$(MAKE) final_1_3
+handoff_1_5:
+	$(MAKE) final_1_5
 	$(MAKE) lp_handoff
 
-# Whole sign-off of release 1.4, the 1.25 GHz grade of release 1.3 in its
+# Whole sign-off of release 1.6, the 1.25 GHz grade of release 1.5 in its
 # outline and pins, at the release bars, with the project's checks and the
-# hand-off at 0.8 ns. Release 1.3's layout (seven threads) and the grade's
+# hand-off at 0.8 ns. Release 1.5's layout (seven threads) and the grade's
 # (seven) are built side by side, each at the thread count of its recorded
-# run; release 1.3's final DEF is the frozen start.
-SIGNOFF_1_4_FLAGS ?= --release
-signoff_1_4:
-	$(MAKE) rtl_1_3 sdc_1g25_check
+# run; release 1.5's final DEF is the frozen start.
+SIGNOFF_1_6_FLAGS ?= --release
+signoff_1_6:
+	$(MAKE) rtl_1_5 sdc_1g25_check
 	mkdir -p build
-	$(MAKE) final_1_3 TOOL_CPUS=$(LP_CPUS) BACK_END_CPUS=$(LP_CPUS) TOOL_THREADS=$(LP_THREADS) > build/signoff_1_4_base.log 2>&1 & base=$$!; \
+	$(MAKE) final_1_5 TOOL_CPUS=$(LP_CPUS) BACK_END_CPUS=$(LP_CPUS) TOOL_THREADS=$(LP_THREADS) > build/signoff_1_6_base.log 2>&1 & base=$$!; \
 	$(MAKE) final_1g25 GRADE_CPUS=0-6; status=$$?; \
-	wait $$base || { tail -20 build/signoff_1_4_base.log; exit 1; }; exit $$status
+	wait $$base || { tail -20 build/signoff_1_6_base.log; exit 1; }; exit $$status
+	python3 scripts/flow_gate.py $(GRADE_DIR)/logs signoff/pending
 	$(MAKE) grade_pins_check
 	$(MAKE) grade_views
-	signoff run $(CONFIG_1G25) $(SIGNOFF_1_4_FLAGS) -j 10 --out $(GRADE_SIGNOFF_DIR)
+	signoff run $(CONFIG_1G25) $(SIGNOFF_1_6_FLAGS) -j 10 --out $(GRADE_SIGNOFF_DIR)
 	$(MAKE) grade_power_breakdown
 	$(MAKE) -f tb/jitter.mk bench_jitter JITTER_DESIGN=design_1g25.json
 	$(MAKE) -f tb/bench.mk bench_power_on BENCH_DESIGN=design_1g25.json
 	$(MAKE) -f tb/bench.mk bench_revision BENCH_DESIGN=design_1g25.json REVISION_NETLIST=$(GRADE_DIR)/final.v
 	$(MAKE) far_end far_end_selftest
-	$(MAKE) ctrl_clear ctrl_clear_selftest RTL_DIR=$(RTL_1_3_DIR)/rtl
-	$(MAKE) $(UNIT_TESTS_1_3) RTL_DIR=$(RTL_1_3_DIR)/rtl
+	$(MAKE) ctrl_clear ctrl_clear_selftest RTL_DIR=$(RTL_1_5_DIR)/rtl
+	$(MAKE) $(UNIT_TESTS_1_5) RTL_DIR=$(RTL_1_5_DIR)/rtl
+	$(MAKE) $(FIX_TESTS) FIX_TEST_DESIGN=design_1g25.json
 	$(MAKE) grade_equivalence grade_equivalence_selftest
 	$(MAKE) grade_checks grade_clock_report_selftest
 	$(MAKE) grade_handoff_sdc_check
 	$(MAKE) grade_handoff
 
-handoff_1_4:
+handoff_1_6:
 	$(MAKE) final_1g25
 	$(MAKE) grade_handoff
 

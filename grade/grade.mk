@@ -1,5 +1,5 @@
-# Velourite-LLX release 1.4: the 1.25 GHz grade of release 1.3, a new layout
-# in release 1.3's outline with its pins
+# Velourite-LLX release 1.6: the 1.25 GHz grade of release 1.5, a new layout
+# in release 1.5's outline with its pins
 
 GRADE_DIR ?= build/velourite_llx_1g25
 GRADE_SDC := constraints/func_1g25.sdc
@@ -7,11 +7,11 @@ GRADE_PINS := lp/pins_1_2.tcl
 GRADE_CPUS ?= 0-6
 GRADE_THREADS ?= 7
 # The run whose figures the release records
-GRADE_RUN ?= O
+GRADE_RUN ?= Q
 
 .PHONY: sdc_1g25 sdc_1g25_check sdc_1g25_check_selftest synth_1g25 place_1g25 cts_1g25 global_route_1g25 final_1g25 grade_pins_check
 
-# Write the grade's functional constraints from release 1.3's
+# Write the grade's functional constraints from the 1.11 GHz ones
 # Only the core period and the crossing bound change. The bound stays 100 ps
 # below the core period, as at 1.11 GHz.
 define grade_sdc
@@ -44,9 +44,9 @@ sdc_1g25_check:
 	cmp $(GRADE_DIR)/func_1g25.sdc $(GRADE_SDC)
 	@test $$(diff constraints/func.sdc $(GRADE_SDC) | grep -c '^>') -eq 6 || { echo "sdc 1g25: FAIL, expected six changed lines"; exit 1; }
 	@$(call crossing_bound_check,$(GRADE_SDC))
-	@echo "sdc 1g25: $(GRADE_SDC) is release 1.3's with the 0.8 ns period and the 700 ps crossing bound"
+	@echo "sdc 1g25: $(GRADE_SDC) is constraints/func.sdc with the 0.8 ns period and the 700 ps crossing bound"
 
-# Show the bound check failing on the grade's constraints with release 1.3's
+# Show the bound check failing on the grade's constraints with the 1.11 GHz
 # 800 ps bound
 sdc_1g25_check_selftest:
 	@mkdir -p $(GRADE_DIR)
@@ -55,19 +55,19 @@ sdc_1g25_check_selftest:
 	! $(call crossing_bound_check,$(GRADE_DIR)/func_1g25_bound_800.sdc)
 	@echo "sdc 1g25 self-test: the bound check failed as expected on an 800 ps bound"
 
-# Synthesis of release 1.3's RTL at the grade's period
+# Synthesis of release 1.5's RTL at the grade's period
 synth_1g25: $(GRADE_DIR)/synth/velourite_llx.v
 
 $(GRADE_DIR)/synth/velourite_llx.v: TOOL_CPUS = $(GRADE_CPUS)
 $(GRADE_DIR)/synth/velourite_llx.v: TOOL_THREADS = $(GRADE_THREADS)
 
-$(GRADE_DIR)/synth/velourite_llx.v: $(RTL_1_3_DIR)/patched $(GRADE_SDC) tools/synth.tcl
+$(GRADE_DIR)/synth/velourite_llx.v: $(RTL_1_5_DIR)/patched $(GRADE_SDC) tools/synth.tcl
 	@mkdir -p $(GRADE_DIR)/synth
-	@echo "synthesis: release 1.3's RTL at 0.8 ns"
-	RTL_DIR=$(RTL_1_3_DIR)/rtl CLOCK_GATE_BITS= $(call run_synthesis,$(GRADE_DIR)/synth,$(GRADE_SDC))
+	@echo "synthesis: release 1.5's RTL at 0.8 ns"
+	RTL_DIR=$(RTL_1_5_DIR)/rtl CLOCK_GATE_BITS= $(call run_synthesis,$(GRADE_DIR)/synth,$(GRADE_SDC))
 	@grep -E "SEQ-011|FLOW-040|^area" $(GRADE_DIR)/synth/synth.log
 
-# The layout, by the flow's own stages, with release 1.3's pins
+# The layout, by the flow's own stages, with release 1.5's pins
 # The routed ECO repairs setup up to 25 ps on the sign-off reading, about
 # 3% of the period, in place of release 1.1's 57 ps.
 GRADE_ECO_SETUP_TARGET := 25
@@ -87,13 +87,13 @@ global_route_1g25: $(GRADE_DIR)/synth/velourite_llx.v
 final_1g25: $(GRADE_DIR)/synth/velourite_llx.v
 	$(GRADE_MAKE) final
 
-# Compare the pins with release 1.3's final DEF
+# Compare the pins with release 1.5's final DEF
 grade_pins_check: $(LP_DIR)/final/velourite_llx.def flow/pins_from_def.py
 	@mkdir -p $(GRADE_DIR)
-	python3 flow/pins_from_def.py $< $(GRADE_DIR)/pins_1_3.tcl
+	python3 flow/pins_from_def.py $< $(GRADE_DIR)/pins_1_5.tcl
 	tail -n +2 $(GRADE_PINS) > $(GRADE_DIR)/pins_committed.txt
-	tail -n +2 $(GRADE_DIR)/pins_1_3.tcl | cmp - $(GRADE_DIR)/pins_committed.txt
-	@echo "grade pins: $(GRADE_PINS) matches release 1.3's final DEF"
+	tail -n +2 $(GRADE_DIR)/pins_1_5.tcl | cmp - $(GRADE_DIR)/pins_committed.txt
+	@echo "grade pins: $(GRADE_PINS) matches release 1.5's final DEF"
 
 # The project's checks, the stand-alone SDC, the hand-off and the pictures on
 # the grade's layout, under the grade's constraints
@@ -128,7 +128,7 @@ grade_images:
 
 # Power breakdown of a sign-off run with the power check
 grade_power_breakdown:
-	python3 scripts/power_breakdown.py $(GRADE_SIGNOFF_DIR) --label "release 1.4 (run $(GRADE_RUN))" --json $(GRADE_DIR)/power_breakdown.json \
+	python3 scripts/power_breakdown.py $(GRADE_SIGNOFF_DIR) --label "release 1.6 (run $(GRADE_RUN))" --json $(GRADE_DIR)/power_breakdown.json \
 	  > $(GRADE_DIR)/power_breakdown.txt
 	@head -14 $(GRADE_DIR)/power_breakdown.txt
 
@@ -140,7 +140,7 @@ grade_equivalence:
 grade_equivalence_selftest:
 	$(MAKE) lp_equivalence_selftest LP_DIR=$(GRADE_DIR)
 
-# Leakage of release 1.3's and the grade's layouts at SS and TT
+# Leakage of release 1.5's and the grade's layouts at SS and TT
 grade_leakage:
 	@mkdir -p $(GRADE_DIR)
 	@for layout in $(LP_DIR) $(GRADE_DIR); do for corner in ss tt; do \
@@ -150,27 +150,27 @@ grade_leakage:
 	@test $$(grep -c "^Total" $(GRADE_DIR)/leakage.txt) -eq 4 || { cat $(GRADE_DIR)/leakage.txt; echo "grade leakage: FAIL, a corner gave no total"; exit 1; }
 	@cat $(GRADE_DIR)/leakage.txt
 
-# Slack profiles of release 1.3's layout at its own period and at the grade's,
+# Slack profiles of release 1.5's layout at its own period and at the grade's,
 # and of the grade's layout, copied to runs/
 PROFILE_RUNS := $(GRADE_DIR)/profiles
 PROFILE_MAKE = $(MAKE) slack_profile PROFILE_SDC_SHIFT=constraints/shift.sdc
 
-.PHONY: profile_1_3 profile_1_3_at_1g25 profile_1g25
+.PHONY: profile_1_5 profile_1_5_at_1g25 profile_1g25
 
-profile_1_3:
+profile_1_5:
 	$(PROFILE_MAKE) PROFILE_DEF=$(LP_DIR)/final/velourite_llx.def PROFILE_SPEF=$(LP_DIR)/final.spef \
-	  PROFILE_SDC_FUNC=constraints/func.sdc PROFILE_OUT=$(PROFILE_RUNS)/release_1_3 \
-	  PROFILE_LABEL="release 1.3 (run M) at its own period, core_clk 0.9009 ns"
-	cp $(PROFILE_RUNS)/release_1_3/slack_profile.txt $(RUNS_DIR)/slack_profile_1_3.txt
+	  PROFILE_SDC_FUNC=constraints/func.sdc PROFILE_OUT=$(PROFILE_RUNS)/release_1_5 \
+	  PROFILE_LABEL="release 1.5 (run $(LP_RUN)) at its own period, core_clk 0.9009 ns"
+	cp $(PROFILE_RUNS)/release_1_5/slack_profile.txt $(RUNS_DIR)/slack_profile_1_5.txt
 
-profile_1_3_at_1g25:
+profile_1_5_at_1g25:
 	$(PROFILE_MAKE) PROFILE_DEF=$(LP_DIR)/final/velourite_llx.def PROFILE_SPEF=$(LP_DIR)/final.spef \
-	  PROFILE_SDC_FUNC=$(GRADE_SDC) PROFILE_OUT=$(PROFILE_RUNS)/release_1_3_at_1g25 \
-	  PROFILE_LABEL="release 1.3 (run M) under the grade's constraints, core_clk 0.8 ns"
-	cp $(PROFILE_RUNS)/release_1_3_at_1g25/slack_profile.txt $(RUNS_DIR)/slack_profile_1_3_at_1g25.txt
+	  PROFILE_SDC_FUNC=$(GRADE_SDC) PROFILE_OUT=$(PROFILE_RUNS)/release_1_5_at_1g25 \
+	  PROFILE_LABEL="release 1.5 (run $(LP_RUN)) under the grade's constraints, core_clk 0.8 ns"
+	cp $(PROFILE_RUNS)/release_1_5_at_1g25/slack_profile.txt $(RUNS_DIR)/slack_profile_1_5_at_1g25.txt
 
 profile_1g25:
 	$(PROFILE_MAKE) PROFILE_DEF=$(GRADE_DIR)/final/velourite_llx.def PROFILE_SPEF=$(GRADE_DIR)/final.spef \
-	  PROFILE_SDC_FUNC=$(GRADE_SDC) PROFILE_OUT=$(PROFILE_RUNS)/release_1_4 \
-	  PROFILE_LABEL="release 1.4 (run $(GRADE_RUN)) at core_clk 0.8 ns"
-	cp $(PROFILE_RUNS)/release_1_4/slack_profile.txt $(RUNS_DIR)/slack_profile_1g25.txt
+	  PROFILE_SDC_FUNC=$(GRADE_SDC) PROFILE_OUT=$(PROFILE_RUNS)/release_1_6 \
+	  PROFILE_LABEL="release 1.6 (run $(GRADE_RUN)) at core_clk 0.8 ns"
+	cp $(PROFILE_RUNS)/release_1_6/slack_profile.txt $(RUNS_DIR)/slack_profile_1g25.txt

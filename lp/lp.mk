@@ -1,15 +1,17 @@
-# Velourite-LLX release 1.3: memory and register clock gates, a new layout in
-# release 1.2's outline with its pins
+# Velourite-LLX release 1.5 at 1.11 GHz: release 1.3's memory clock gates and
+# its mended RTL, a layout in release 1.2's outline with its pins
 
-LP_DIR ?= build/velourite_llx_1_3
-# Register bank gates (least:most bits), tried and left out of release 1.3
+LP_DIR ?= build/velourite_llx_1_5
+# The run whose figures the release records
+LP_RUN ?= P
+# Register bank gates (least:most bits), tried and left out
 LP_CLOCK_GATE_BITS ?=
 LP_PINS := lp/pins_1_2.tcl
 
 # Release 1.3's RTL: a copy of release 1.2's with the change applied
 RTL_1_3_DIR := build/rtl_1_3
 
-.PHONY: rtl_1_3 synth_1_3 place_1_3 final_1_3 lp_pins lp_pins_check
+.PHONY: rtl_1_3 synth_1_5 place_1_5 final_1_5 lp_pins lp_pins_check
 
 rtl_1_3: $(RTL_1_3_DIR)/patched
 
@@ -22,21 +24,21 @@ $(RTL_1_3_DIR)/patched: $(RTL_1_2_DIR)/patched lp/memory_clock_gates.patch
 	touch $@
 
 # Synthesis, with register bank gates if LP_CLOCK_GATE_BITS asks for them
-synth_1_3: $(LP_DIR)/synth/velourite_llx.v
+synth_1_5: $(LP_DIR)/synth/velourite_llx.v
 
-$(LP_DIR)/synth/velourite_llx.v: $(RTL_1_3_DIR)/patched constraints/func.sdc tools/synth.tcl
+$(LP_DIR)/synth/velourite_llx.v: $(RTL_1_5_DIR)/patched constraints/func.sdc tools/synth.tcl
 	@mkdir -p $(LP_DIR)/synth
-	@echo "synthesis: release 1.3$(if $(LP_CLOCK_GATE_BITS), with bank gates for $(LP_CLOCK_GATE_BITS) bits)"
-	RTL_DIR=$(RTL_1_3_DIR)/rtl CLOCK_GATE_BITS=$(LP_CLOCK_GATE_BITS) $(call run_synthesis,$(LP_DIR)/synth,constraints/func.sdc)
+	@echo "synthesis: release 1.5$(if $(LP_CLOCK_GATE_BITS), with bank gates for $(LP_CLOCK_GATE_BITS) bits)"
+	RTL_DIR=$(RTL_1_5_DIR)/rtl CLOCK_GATE_BITS=$(LP_CLOCK_GATE_BITS) $(call run_synthesis,$(LP_DIR)/synth,constraints/func.sdc)
 	@grep -E "SEQ-011|FLOW-040|^area" $(LP_DIR)/synth/synth.log
 
 # The layout, by the flow's own stages, with release 1.2's pins
 LP_MAKE = $(MAKE) BUILD_DIR=$(LP_DIR) PIN_TCL=$(LP_PINS) -o $(LP_DIR)/synth/velourite_llx.v
 
-place_1_3: $(LP_DIR)/synth/velourite_llx.v
+place_1_5: $(LP_DIR)/synth/velourite_llx.v
 	$(LP_MAKE) place
 
-final_1_3: $(LP_DIR)/synth/velourite_llx.v
+final_1_5: $(LP_DIR)/synth/velourite_llx.v
 	$(LP_MAKE) final
 
 # Write release 1.2's pins from its final DEF, and compare the committed copy
@@ -52,9 +54,9 @@ lp_pins_check: $(ECO_DIR)/final/velourite_llx.def flow/pins_from_def.py
 	@echo "lp pins: $(LP_PINS) matches release 1.2's final DEF"
 
 # The project's checks, the stand-alone SDC, the hand-off and the pictures on
-# release 1.3's layout, by the same rules as release 1.1's
+# release 1.5's layout, by the same rules as release 1.1's
 LP_FINAL_MAKE = $(MAKE) BUILD_DIR=$(LP_DIR) CHECK_DESIGN=$(LP_DIR) -o $(LP_DIR)/final.gds -o $(LP_DIR)/synth/velourite_llx.v
-LP_HANDOFF_DIR := build/handoff_1_3
+LP_HANDOFF_DIR := build/handoff_1_5
 
 .PHONY: lp_checks lp_handoff_sdc_check lp_handoff lp_images lp_power_breakdown lp_clock_report_selftest
 
@@ -70,13 +72,13 @@ lp_handoff:
 lp_images:
 	@mkdir -p $(LP_DIR)/images
 	$(LP_FINAL_MAKE) routed_images RUNS_DIR=$(LP_DIR)/images
-	cp $(LP_DIR)/images/velourite_llx_routed.png $(RUNS_DIR)/velourite_llx_1_3_routed.png
-	cp $(LP_DIR)/images/velourite_llx_clock.png $(RUNS_DIR)/velourite_llx_1_3_clock.png
+	cp $(LP_DIR)/images/velourite_llx_routed.png $(RUNS_DIR)/velourite_llx_1_5_routed.png
+	cp $(LP_DIR)/images/velourite_llx_clock.png $(RUNS_DIR)/velourite_llx_1_5_clock.png
 
 # Power breakdown of a sign-off run with the power check, before and after
-LP_SIGNOFF_DIR ?= build/signoff/velourite_llx_1_3
+LP_SIGNOFF_DIR ?= build/signoff/velourite_llx_1_5
 lp_power_breakdown:
-	python3 scripts/power_breakdown.py $(LP_SIGNOFF_DIR) --label "release 1.3" --json $(LP_DIR)/power_breakdown.json \
+	python3 scripts/power_breakdown.py $(LP_SIGNOFF_DIR) --label "release 1.5" --json $(LP_DIR)/power_breakdown.json \
 	  > $(LP_DIR)/power_breakdown.txt
 	@head -14 $(LP_DIR)/power_breakdown.txt
 
@@ -93,7 +95,7 @@ lp_clock_report_selftest:
 	grep -q "1 clock gates inside regions have a test enable that is not scan_en" $(LP_SELFTEST_DIR)/clock_report.log
 	@echo "clock report self-test: failed as expected on a memory gate off scan_en"
 
-# Leakage of release 1.2's and release 1.3's layouts at SS and TT, which the
+# Leakage of release 1.2's and release 1.5's layouts at SS and TT, which the
 # power target does not count
 .PHONY: lp_leakage
 lp_leakage:

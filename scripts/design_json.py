@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Write design.json (release 1.1), design_1_2.json (release 1.2) and
-design_1_3.json (release 1.3) and design_1g25.json (release 1.4, the 1.25 GHz
-grade) from the RTL and bench file lists."""
+"""Write design.json (release 1.1), design_1_2.json (release 1.2),
+design_1_3.json (release 1.3), design_1_5.json (release 1.5) and
+design_1g25.json (release 1.6, the 1.25 GHz grade) from the RTL and bench
+file lists."""
 import json
 import pathlib
 import sys
@@ -81,9 +82,9 @@ design_1_5["files"] = [f.replace("rtl/", RELEASE_1_5_RTL + "/", 1) for f in rtl]
 design_1_5["inc"] = [RELEASE_1_5_RTL]
 design_1_5["bench"]["inc"] = [RELEASE_1_5_RTL]
 
-# Release 1.4 is release 1.3's RTL with a 0.8 ns core clock. The bench takes
+# Release 1.6 is release 1.5's RTL with a 0.8 ns core clock. The bench takes
 # the core period from the first clock here.
-design_1g25 = json.loads(json.dumps(design_1_3))
+design_1g25 = json.loads(json.dumps(design_1_5))
 design_1g25["clocks"][0] = {"port": "core_clk", "period_ns": 0.8, "target_ns": 0.8}
 design_1g25["flow"]["sdc"] = ["constraints/func_1g25.sdc"]
 

@@ -1,25 +1,25 @@
-# Velourite-LLX release 1.4 sign-off configuration, the 1.25 GHz grade
+# Velourite-LLX release 1.6 sign-off configuration, the 1.25 GHz grade
 
 include = "signoff/velourite_llx_1g25.limits.toml"
 name = "velourite_llx_1g25"
 design = "design_1g25.json"
 patience = 4
 
-# the grade's layout and release 1.3's, whose pins and outline it keeps
+# the grade's layout and release 1.5's, whose pins and outline it keeps
 [vars]
 layout = "build/velourite_llx_1g25"
-base = "build/velourite_llx_1_3"
+base = "build/velourite_llx_1_5"
 
 [files]
 synth = "$layout/synth/velourite_llx.v"
 def = "$layout/final/velourite_llx.def"
 gds = "$layout/final/velourite_llx.gds"
 
-# a drop-in for release 1.3 in the chip
+# a drop-in for release 1.5 in the chip
 [frozen]
 start = "$base/final/velourite_llx.def"
 keep = ["pins", "pin_order", "outline", "ports"]
-reason = "a new placement and routing of every mask at 0.8 ns, in release 1.3's outline with its pins and ports"
+reason = "a new placement and routing of every mask at 0.8 ns, in release 1.5's outline with its pins and ports"
 
 # modes
 [[mode]]
@@ -110,13 +110,13 @@ to = ["u_up_fifo.out_data", "u_dn_fifo.out_data", "u_reg_port.host_read_data_q",
 reason = "host FIFO words and register port words are held while the synchronized pointer or handshake flag that enables their capture crosses"
 
 # seeded reset faults that the resets run catches, in the copy of release
-# 1.3's RTL that the grade is built from
+# 1.5's RTL that the grade is built from
 [[fault]]
 patch = "tests/faults/link_port_core_unmasked.patch"
-build = "make -B rtl_1_3"
+build = "make -B rtl_1_5"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/link_started_core_reset.patch"
-build = "make -B rtl_1_3"
+build = "make -B rtl_1_5"
 fails = "bench"

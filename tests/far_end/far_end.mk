@@ -4,15 +4,15 @@ FAR_END_TOOLS ?= tools/checks.mk
 include $(FAR_END_TOOLS)
 far_end_tools = $(if $(bench_sim_random),,$(error $(FAR_END_TOOLS) defines no bench_sim_random))
 
-# The RTL, defines and bench models come from FAR_END_DESIGN (release 1.3's
-# RTL, which make rtl_1_3 writes); the test's own top replaces the bench top.
+# The RTL, defines and bench models come from FAR_END_DESIGN (release 1.5's
+# RTL, which make rtl_1_5 writes); the test's own top replaces the bench top.
 FAR_END_DESIGN ?= design_1g25.json
 FAR_END_DIR ?= build/far_end
 FAR_END_TB := tests/far_end/far_end_tb.sv
 FAR_END_SECONDS ?= 1800
 far_end_period = $(shell python3 -c 'import json; print("%g" % json.load(open("$(1)"))["clocks"][0]["period_ns"])')
 FAR_END_GRADE := $(call far_end_period,design_1g25.json)
-FAR_END_BASE := $(call far_end_period,design_1_3.json)
+FAR_END_BASE := $(call far_end_period,design_1_5.json)
 
 # Each case is name:core period:Ack delay in link cycles:REPLAY_TIMEOUT
 # (reset leaves its reset value):outcome, on both sides of each boundary
@@ -54,7 +54,7 @@ far_end_run = \
 
 far_end_list:
 	$(far_end_tools)
-	$(MAKE) --no-print-directory rtl_1_3
+	$(MAKE) --no-print-directory rtl_1_5
 	mkdir -p $(FAR_END_DIR)
 	python3 -c 'import json; d = json.load(open("$(FAR_END_DESIGN)")); b = d["bench"]; \
 	  print("\n".join(["+incdir+" + f for f in d["inc"]] + ["+define+" + m for m in b.get("defines", [])] + d["files"]))' \

@@ -1,6 +1,6 @@
 # Memory clock gate test of the memory wrappers
 
-# The test applies to release 1.3 only, whose memory wrappers put a clock gate
+# The test applies from release 1.3 on, whose memory wrappers put a clock gate
 # in front of every macro clock pin. Release 1.2's wrappers have no gates and
 # no test_enable port, so the test refuses its RTL.
 

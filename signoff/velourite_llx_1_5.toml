@@ -1,13 +1,13 @@
-# Velourite-LLX release 1.3 sign-off configuration
+# Velourite-LLX release 1.5 sign-off configuration, the 1.11 GHz part
 
 include = "signoff/velourite_llx.limits.toml"
 name = "velourite_llx-lp"
-design = "design_1_3.json"
+design = "design_1_5.json"
 patience = 4
 
-# release 1.3's layout and release 1.2's, whose pins and outline it keeps
+# release 1.5's layout and release 1.2's, whose pins and outline it keeps
 [vars]
-layout = "build/velourite_llx_1_3"
+layout = "build/velourite_llx_1_5"
 base = "build/velourite_llx_1_2"
 
 [files]
@@ -113,14 +113,14 @@ from = ["u_up_fifo.storage", "u_dn_fifo.storage", "u_reg_port.core_read_data_q",
 to = ["u_up_fifo.out_data", "u_dn_fifo.out_data", "u_reg_port.host_read_data_q", "u_ctrl.access_write_q", "u_ctrl.access_word_q", "u_ctrl.access_data_q"]
 reason = "host FIFO words and register port words are held while the synchronized pointer or handshake flag that enables their capture crosses"
 
-# seeded reset faults that the resets run catches, in release 1.3's copy
+# seeded reset faults that the resets run catches, in release 1.5's copy
 # of the RTL
 [[fault]]
 patch = "tests/faults/link_port_core_unmasked.patch"
-build = "make -B rtl_1_3"
+build = "make -B rtl_1_5"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/link_started_core_reset.patch"
-build = "make -B rtl_1_3"
+build = "make -B rtl_1_5"
 fails = "bench"
