@@ -509,30 +509,38 @@ mode is timed.
 Power
 -----
 
-The specification's limit on static IR drop, 3% of each rail, is shared
-between the block and the chip grid. The block's drop was measured from its
-M9 straps with an ideal supply on each of them, and the rest is left for the
-chip grid up to those straps.
+The specification's limit on static IR drop, 3% of each rail (21 mV of the
+0.7 V supply), is shared between the block and the chip grid. Sign-off's IR
+check measures the block's drop from its M9 straps with an ideal supply on
+each of them, and the rest is left for the chip grid up to those straps. Each
+release has a layout of its own and so a drop of its own:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - ``VDD``
-     - ``VSS``
+   * - Release
      - Run
-   * - limit, block and chip together
-     - 3% (21.0 mV)
-     - 3% (21.0 mV)
-     - the specification's
-   * - block, from its M9 straps
-     - 1.54% (10.8 mV)
-     - 1.61% (11.3 mV)
-     - run J, release 1.0 sign-off
-   * - left for the chip grid
-     - 1.46% (10.2 mV)
-     - 1.39% (9.7 mV)
-     - run J, release 1.0 sign-off
+     - Block ``VDD``
+     - Block ``VSS``
+     - Chip grid ``VDD``
+     - Chip grid ``VSS``
+   * - 1.3, 1.11 GHz
+     - run M, release 1.3 sign-off
+     - at most 1.69% (11.83 mV)
+     - at most 1.69% (11.83 mV)
+     - 1.31% (9.17 mV)
+     - 1.31% (9.17 mV)
+   * - 1.4, 1.25 GHz grade
+     - run O, release 1.4 sign-off
+     - 1.35% (9.45 mV)
+     - 1.41% (9.87 mV)
+     - 1.65% (11.55 mV)
+     - 1.59% (11.13 mV)
+
+Release 1.3's sign-off record gives only its worst rail, 1.69%, so both of
+its rails are held to that figure. A chip grid that drops at most 1.31%
+(9.17 mV) on either rail up to the M9 straps meets the limit with every
+shipping release.
 
 .. list-table::
    :header-rows: 1
@@ -594,6 +602,9 @@ holds them to release 1.3's final DEF. The function, the register map and
    * - power at the workload, typical corner (estimate)
      - 237.71 mW
      - 243.80 mW
+   * - static IR drop of the block, worst rail (Power)
+     - 1.69%
+     - 1.41% (``VSS``)
 
 The replay timer is the field that the link partner can see (DR-29). The
 far-end test (``make far_end``, the whole block on release 1.3's RTL with
@@ -606,7 +617,8 @@ grade's boundary is 448 as well. A chip that uses the grade with a far end
 whose Acks may come later than about 396 ns should write 0x0240 at start.
 
 ``lnk_clk``, ``hst_clk``, ``scan_clk``, the uncertainties, the port budgets,
-the resets, the scan chains and the IR-drop share are unchanged. ``make
+the resets and the scan chains are unchanged. The chip grid's share of the
+IR-drop limit follows each release's own drop (Power). ``make
 handoff_1_4`` builds the grade's views under ``build/handoff_1g25/``, the
 same set of files as ``make handoff``. Its timing models, SPEF and
 stand-alone SDC belong to run O and the 0.8 ns period, so the chip must not

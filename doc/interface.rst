@@ -170,9 +170,10 @@ TLP layout
 A TLP starts on a beat boundary and occupies dwords in this order: the
 sequence dword ``{20'h0, seq[11:0]}``, the four header dwords H0 to H3, then
 ``length`` payload dwords. Its LCRC is always dword 15 of its last beat, and
-every other dword after the payload is 0. The ``end_dw`` field of the last beat is
-``(4 + length) mod 16``. For lengths 11, 27, 43 and 59 the last beat holds
-only the LCRC, and ``end_dw`` is then 15. A TLP therefore takes
+every other dword after the payload is 0. The ``end_dw`` field of the last
+beat is ``(4 + length) mod 16``, and 4 for an MRd, which has no payload. For
+lengths 11, 27, 43 and 59 the last beat holds only the LCRC, and ``end_dw`` is
+then 15. A TLP therefore takes
 ceil((5 + length + 1) / 16) beats, one beat with no payload, and five at the
 largest payload of 64 dwords.
 
@@ -229,8 +230,9 @@ The receive checker sorts traffic as follows: a CplD whose completer ID is
 0x0100 is a completion of the block's own MRd, looked up by tag; every other
 TLP is an echo of stream ``id[3:0]`` (requester ID for MWr and MRd, completer
 ID for CplD) and is compared with the oldest unmatched TLP that the stream
-sent: kind, length, tag, seed and address bits 14 to 2, then the payload
-regenerated from the seed. The address is not compared for a CplD, whose
+sent: kind, length, tag, seed and address bits 14 to 2. The payload is
+regenerated from the seed and length in the echo's own header, also when they
+do not match the entry. The address is not compared for a CplD, whose
 header carries none. An echo that does not match its entry still consumes it.
 An echo that arrives while its stream's queue is empty consumes nothing. After
 a tag error, whether the tag stays in use is not specified; the error is
@@ -263,6 +265,7 @@ without reflection, over the 32 bits from bit 31 down, and is sent inverted.
      - as InitFC1
 
 A received DLLP with a bad CRC-16 or an unknown type is dropped and counted.
+B1 of a received Ack or Nak is ignored, and so are bits 7 to 4 of its B2.
 The block advertises 0 (infinite) in every InitFC field, because its checker
 consumes every TLP, and sends no UpdateFC. Its only brake on receive traffic is
 ``lnk_rx_ready``.
@@ -271,19 +274,23 @@ Data link layer
 ---------------
 
 Initialization starts when ``CONTROL.LINK_ENABLE`` is 1 and the link is not
-held (``STATUS.LINK_HELD``). The block sends InitFC1 P, NP and Cpl in turn in
-the DLLP slots, and records the far end's InitFC1 and InitFC2 values as its
-credit limits. Once it has received InitFC1 of all three types it sends InitFC2
-P, NP and Cpl in turn. It enters DL_Active (``STATUS.DL_ACTIVE``) when it has
-sent all three InitFC2 and has received an InitFC2, an UpdateFC or a TLP.
+held (``STATUS.LINK_HELD``). ``LINK_ENABLE`` only starts it. Writing the bit 0
+later has no effect, and only ``lnk_rst_n`` or ``core_rst_n`` takes the link
+down (Resets). The block sends InitFC1 P, NP and Cpl in turn in the DLLP
+slots, and records the far end's InitFC1 and InitFC2 values as its credit
+limits, also those received before ``LINK_ENABLE``. Once it has received
+InitFC1 of all three types it sends InitFC2 P, NP and Cpl in turn. It enters
+DL_Active (``STATUS.DL_ACTIVE``) when it has sent all three InitFC2 and has
+received an InitFC2, an UpdateFC or a TLP. No TLP is sent before DL_Active.
 
 Transmit. Sequence numbers start at 0 and step by one for each new TLP. Every
 TLP stays in the replay buffer until it is acknowledged. At most 256 TLPs and
 512 beats are unacknowledged; new TLPs wait for space. An Ack or Nak with
 sequence *n* purges every TLP up to *n*. A Nak then replays every remaining TLP
-in order, as stored. The replay timer runs while any TLP is unacknowledged,
-restarts at each Ack or Nak that purges and at each replay, and on expiry
-(``REPLAY_TIMEOUT`` core cycles) starts a replay of everything unacknowledged.
+in order, as stored. The replay timer runs while any TLP is unacknowledged
+and restarts at each Ack or Nak that purges. On expiry (``REPLAY_TIMEOUT``
+core cycles) it starts a replay of everything unacknowledged. During a replay
+the timer is held at 0, and it counts again from the replay's last beat.
 An Ack or Nak naming a sequence number that was never sent or is already
 purged (other than the last purged one) is a DLLP error and changes nothing.
 New TLPs wait while a replay runs. A new TLP whose beats are still being sent
@@ -291,8 +298,10 @@ when a Nak is decoded is ended with ``nullified`` and taken back, and is sent
 again after the replay under the same sequence number. A replay-timer expiry treats it the same way. InitFC
 DLLPs of each phase are sent once per type.
 
-Receive. The next expected sequence number starts at 0. A TLP with a good LCRC
-and the expected number is accepted, checked and acknowledged. One with a good
+Receive. The block takes every beat and counts it in counter 3 while
+``lnk_rst_n`` and ``core_rst_n`` are high, also before ``LINK_ENABLE`` and on
+a held link. The next expected sequence number starts at 0. A TLP with a good
+LCRC and the expected number is accepted, checked and acknowledged. One with a good
 LCRC and an earlier number (a duplicate, 1 to 2,048 behind) is dropped and
 acknowledged again. One with a later number is dropped, counted as a sequence
 error, and answered with a Nak unless a Nak is already outstanding. A TLP with
@@ -382,10 +391,10 @@ Registers
 ---------
 
 The register port uses a four-phase handshake. The host sets
-``hst_reg_addr``, ``hst_reg_write`` and ``hst_reg_wdata`` and then raises
-``hst_reg_req``, holding all four until ``hst_reg_ack`` rises. The block raises
-``hst_reg_ack`` with the read data on ``hst_reg_rdata``, valid while the
-acknowledge is 1. The host then lowers ``hst_reg_req``, and the block lowers
+``hst_reg_addr``, ``hst_reg_write`` and ``hst_reg_wdata`` at the latest in the
+``hst_clk`` edge at which it raises ``hst_reg_req``, and holds all four until
+``hst_reg_ack`` rises. The block raises ``hst_reg_ack`` with the read data on
+``hst_reg_rdata``, valid while the acknowledge is 1. The host then lowers ``hst_reg_req``, and the block lowers
 ``hst_reg_ack``. A new request may start once the acknowledge is 0. Addresses
 are byte addresses; bits 1:0 are ignored. Unlisted addresses and unlisted bits read 0, and
 writes to them are ignored.
@@ -446,7 +455,8 @@ writes to them are ignored.
      - ``ISSUED[s]``
      - RO
      - 0
-     - TLPs issued by stream *s* since its descriptor was loaded
+     - TLPs issued by stream *s* since its descriptor was loaded, 32 bits,
+       wraps
 
 The register set has two revisions, and ``ID`` tells you which one a block
 has:
@@ -489,13 +499,23 @@ chip:
      - 0.800 ns; 3.436 s
 
 Error injection. A bit written 1 to ``INJECT`` arms one injection, and reads 1
-until it is applied. ``LCRC`` inverts bit 0 of the LCRC of the next new TLP, in
-the transmitted copy only. ``SEQ`` sends the next new TLP with its sequence
+until it is applied. Writing 0 to an armed bit has no effect. ``LCRC`` inverts
+bit 0 of the LCRC of the next new TLP, in the transmitted copy only. ``SEQ`` sends the next new TLP with its sequence
 number plus one, in the transmitted copy only. Its LCRC covers the altered number, so the far
 end sees a sequence error, not an LCRC error. ``POISON`` sets EP in the next
 new TLP, stored copy included. ``NAK`` sends a Nak for the last accepted
 sequence number in the next DLLP slot. The replay buffer keeps the correct
 copy, so each injection is recovered by the far end's Nak and the replay.
+
+Each bit applies to the first new TLP that reaches the point where the bit is
+taken after the write. ``LCRC`` and ``SEQ`` are taken when the TLP's first
+beat is sent, ``POISON`` when its LCRC computation starts, several beats ahead
+of the output, so ``POISON`` can land on a later TLP than ``LCRC`` and ``SEQ``
+armed by the same write. An ``LCRC`` or ``SEQ`` injection is used up only when
+its TLP is sent whole, so a TLP that is nullified carries it again when it is
+sent again. Its nullified copy already carries the altered number of ``SEQ``,
+but not the inverted bit of ``LCRC``: its LCRC is the uninverted final state
+over the beats as sent.
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +525,8 @@ copy, so each injection is recovered by the far end's Nak and the replay.
      - *k*
      - Counter
    * - 0
-     - TLPs sent (new, not replayed)
+     - TLPs sent (new, not replayed), once each, also when nullified and sent
+       again
      - 8
      - LCRC errors received
    * - 1
@@ -523,13 +544,13 @@ copy, so each injection is recovered by the far end's Nak and the replay.
    * - 4
      - Naks sent
      - 12
-     - payload errors
+     - payload errors, one for each TLP with at least one wrong payload dword
    * - 5
-     - Naks received
+     - Naks received in range (one out of range counts in 9 only)
      - 13
      - tag errors (unknown tag, byte count or length mismatch)
    * - 6
-     - replays started
+     - replays that resend at least one TLP
      - 14
      - poisoned TLPs accepted
    * - 7
@@ -550,8 +571,49 @@ Event records
 With ``CONTROL.UPLOAD_ENABLE`` set, each error event (counters 5 and 7 to 13)
 sends one 128-bit record on the upload port: event number in 7:0, stream in
 11:8, sequence number in 23:12, tag in 33:24, 0 in 63:34, the core cycle count
-since the core reset in 95:64, and 0 in 127:96. Fields that do not apply are 0.
-When the upload FIFO is full the record is dropped and counter 15 counts it.
+in 95:64, and 0 in 127:96. The cycle count starts from 0 when the
+``core_rst_n`` synchronizer releases, two core cycles after ``core_rst_n`` rises. When the
+upload FIFO is full the record is dropped and counter 15 counts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event (*k*)
+     - Stream
+     - Sequence number
+     - Tag
+   * - Nak received (5)
+     - 0
+     - the Nak's
+     - 0
+   * - replay timer expiry (7)
+     - 0
+     - the oldest unacknowledged TLP's
+     - 0
+   * - LCRC error (8)
+     - 0
+     - the one in the dropped TLP
+     - 0
+   * - DLLP error (9)
+     - 0
+     - the Ack's or Nak's when it is out of range, else 0
+     - 0
+   * - sequence error (10)
+     - 0
+     - the one in the dropped TLP
+     - 0
+   * - order error (11)
+     - the echo's
+     - the echo's
+     - the tag in the echo's header
+   * - payload error (12)
+     - the echo's, or for a completion the stream that owns its tag
+     - the TLP's
+     - the tag in the TLP's header
+   * - tag error (13)
+     - the stream that owns the tag, 0 for an unknown tag
+     - the completion's
+     - the completion's
 
 Shared resources
 ----------------
@@ -601,8 +663,10 @@ is in reset: ``lnk_tx_valid``, ``lnk_rx_ready``, ``hst_dn_ready`` and
      - the data link layer goes down: sequence numbers, replay buffer, Ack
        state, credit limits and consumed credits return to their initial
        values; the reference queues and tags in use are flushed; both link
-       FIFOs are cleared; streams hold and keep their descriptors;
-       initialization restarts after release if ``LINK_ENABLE`` is 1
+       FIFOs are cleared; streams hold and keep their descriptors, each goes
+       on with its next header, and TLPs flushed by the reset stay counted in
+       ``ISSUED``; initialization restarts after release if ``LINK_ENABLE`` is
+       1
    * - ``hst_rst_n``
      - the host FIFOs and the register handshake are cleared; registers,
        counters and streams keep their state
@@ -618,7 +682,10 @@ a started link lives in the ``lnk_clk`` domain and is random until
 ``LINK_HELD`` 0. If ``core_rst_n`` falls within 2 ns of the link starting, the
 value of ``LINK_HELD`` after it is free; no DLLP has left the block by then, so
 either value is safe. A register access or a descriptor still crossing when
-``hst_rst_n`` falls may or may not take effect.
+``hst_rst_n`` falls may or may not take effect. A register request still held
+when ``core_rst_n`` falls is served from the start after the core leaves
+reset, with the address and data then on the port, and acknowledged then, so
+a write served before the reset is written again.
 
 Clocks and memories
 -------------------
