@@ -24,6 +24,8 @@ LAYOUT_SPEF ?= $(CHECK_DESIGN)/final.spef
 -include grade/profile.mk
 -include tests/ctrl_clear/ctrl_clear.mk
 -include tests/far_end/far_end.mk
+-include tests/initfc_repeat/initfc_repeat.mk
+-include tests/tag_error/tag_error.mk
 -include tests/reset_sync/reset_sync.mk
 -include tests/clock_hold/clock_hold.mk
 -include tests/gen_busy/gen_busy.mk
@@ -220,7 +222,7 @@ signoff_1_6:
 	$(MAKE) far_end far_end_selftest
 	$(MAKE) ctrl_clear ctrl_clear_selftest RTL_DIR=$(RTL_1_5_DIR)/rtl
 	$(MAKE) $(UNIT_TESTS_1_5) RTL_DIR=$(RTL_1_5_DIR)/rtl
-	$(MAKE) $(FIX_TESTS) FIX_TEST_DESIGN=design_1g25.json
+	$(MAKE) $(FIX_TESTS)
 	$(MAKE) grade_equivalence grade_equivalence_selftest
 	$(MAKE) grade_checks grade_clock_report_selftest
 	$(MAKE) grade_handoff_sdc_check

@@ -234,9 +234,11 @@ sent: kind, length, tag, seed and address bits 14 to 2. The payload is
 regenerated from the seed and length in the echo's own header, also when they
 do not match the entry. The address is not compared for a CplD, whose
 header carries none. An echo that does not match its entry still consumes it.
-An echo that arrives while its stream's queue is empty consumes nothing. After
-a tag error, whether the tag stays in use is not specified; the error is
-counted.
+An echo that arrives while its stream's queue is empty consumes nothing. A
+completion part whose byte count or length does not match its tag in use is
+counted as a tag error, and the tag is then freed as if its completion had
+ended. Every later part of that completion finds the tag free and is counted
+as one more tag error (unknown tag), with stream 0 in its event record.
 
 DLLPs
 -----
@@ -279,7 +281,13 @@ later has no effect, and only ``lnk_rst_n`` or ``core_rst_n`` takes the link
 down (Resets). The block sends InitFC1 P, NP and Cpl in turn in the DLLP
 slots, and records the far end's InitFC1 and InitFC2 values as its credit
 limits, also those received before ``LINK_ENABLE``. Once it has received
-InitFC1 of all three types it sends InitFC2 P, NP and Cpl in turn. It enters
+InitFC1 or InitFC2 of all three types it sends InitFC2 P, NP and Cpl in turn.
+Until a phase completes, the block sends that phase's InitFC P, NP and Cpl
+again, in the same order, 1,024 core cycles after the last of them (0.92 us
+at 1.11 GHz, 0.82 us at 1.25 GHz, within the 34 us of the PCI Express Base
+Specification), so an InitFC that the far end drops is sent again. A phase
+ends only after a whole round, so no InitFC1 follows an InitFC2 and no InitFC
+is sent in DL_Active. It enters
 DL_Active (``STATUS.DL_ACTIVE``) when it has sent all three InitFC2 and has
 received an InitFC2, an UpdateFC or a TLP. No TLP is sent before DL_Active.
 
@@ -295,8 +303,8 @@ An Ack or Nak naming a sequence number that was never sent or is already
 purged (other than the last purged one) is a DLLP error and changes nothing.
 New TLPs wait while a replay runs. A new TLP whose beats are still being sent
 when a Nak is decoded is ended with ``nullified`` and taken back, and is sent
-again after the replay under the same sequence number. A replay-timer expiry treats it the same way. InitFC
-DLLPs of each phase are sent once per type.
+again after the replay under the same sequence number. A replay-timer expiry
+treats it the same way.
 
 Receive. The block takes every beat and counts it in counter 3 while
 ``lnk_rst_n`` and ``core_rst_n`` are high, also before ``LINK_ENABLE`` and on
@@ -634,7 +642,8 @@ Shared resources
    * - Tag allocation and byte-count write-back on one bank
      - both take effect; each lookup sees every earlier write
    * - Completion parts of one tag back to back
-     - each part is checked against the byte count left by the one before
+     - each part is checked against the byte count left by the one before,
+       and every part behind a failed one is an unknown-tag error
    * - New TLP writes and a replay on the replay banks
      - new writes wait until the replay has read its last beat
    * - Reference-queue write and read of one stream

@@ -32,7 +32,8 @@ host ends of the host FIFOs and the register port run on ``hst_clk``.
      - write ports of the reference queues
    * - ``tx``
      - TLP build and payload expansion, sequence numbers, LCRC, error
-       injection, DLLP transmit and the data link state machine, replay buffer
+       injection, DLLP transmit and the data link state machine with its
+       InitFC repeat counter, replay buffer
        with Ack purge, Nak rewind and replay timer, start-beat table
      - replay data 8 x ``fakeram_256x128``, framing 2 x ``fakeram_256x64``
    * - ``rx``
@@ -565,7 +566,10 @@ queue covers a loop of 128 x S ns.
 Tags. A 1-dword MRd returns a one-beat echo and a one-beat completion, so the
 receive link limits MRds to 0.5 per ns, and 1,024 tags cover a completion loop
 of about 2 us. A 64-dword MRd returns its echo and four two-beat parts (9
-beats), and the tags then cover 9.2 us.
+beats), and the tags then cover 9.2 us. A tag returns to the pool when the
+last part of its completion is committed, or when a part fails the byte-count
+or length check, which commits a byte count of 0. The allocation pointer
+waits on the tag at its position, so every tag must return exactly once.
 
 Replay buffer. A beat stays in the replay buffer from its write until the Ack
 that names its TLP is decoded. Inside the block that takes about 75 ns: the
@@ -578,6 +582,13 @@ allows. The start-beat table has one entry per outstanding TLP, indexed by
 ``seq[7:0]``. The replay timer resets to 512 core cycles (461 ns, or 410 ns in
 the 1.25 GHz grade) and restarts
 at every purging Ack, so at line rate it expires only when Acks stop.
+
+InitFC repeat. After each round of InitFC P, NP and Cpl, an 11-bit counter in
+``llx_dllp_tx`` waits 1,024 core cycles (922 ns, or 819 ns in the 1.25 GHz
+grade), and its top bit starts the next round. The counter runs only while a
+phase waits, and it clears at each phase change and at either reset. A lost
+InitFC then delays DL_Active by about one interval, far below the 34 us that
+the standard allows.
 
 Credits
 -------
