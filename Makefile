@@ -19,7 +19,6 @@ LAYOUT_SPEF ?= $(CHECK_DESIGN)/final.spef
 -include model/model.mk
 -include eco/eco.mk
 -include lp/lp.mk
--include fixes/fixes.mk
 -include grade/grade.mk
 -include grade/profile.mk
 -include tests/ctrl_clear/ctrl_clear.mk

@@ -132,8 +132,8 @@ grade_power_breakdown:
 	  > $(GRADE_DIR)/power_breakdown.txt
 	@head -14 $(GRADE_DIR)/power_breakdown.txt
 
-# Equivalence of the grade's layout to release 1.2's RTL, by release 1.3's
-# three links, since the grade keeps release 1.3's RTL
+# Equivalence of the grade's layout by release 1.5's three links, since the
+# grade keeps release 1.5's RTL
 grade_equivalence:
 	$(MAKE) lp_equivalence LP_DIR=$(GRADE_DIR)
 

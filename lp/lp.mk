@@ -23,6 +23,41 @@ $(RTL_1_3_DIR)/patched: $(RTL_1_2_DIR)/patched lp/memory_clock_gates.patch
 	@echo "rtl 1.3: release 1.2's RTL with lp/memory_clock_gates.patch in $(RTL_1_3_DIR)/rtl"
 	touch $@
 
+# Release 1.5's mends, one patch for each fault, in the order they apply
+FIX_PATCHES ?= $(sort $(wildcard fixes/*.patch))
+
+# Release 1.5's RTL: a copy of release 1.3's with the mends applied
+RTL_1_5_DIR := build/rtl_1_5
+
+.PHONY: rtl_1_5
+
+rtl_1_5: $(RTL_1_5_DIR)/patched
+
+$(RTL_1_5_DIR)/patched: $(RTL_1_3_DIR)/patched $(FIX_PATCHES)
+	rm -rf $(RTL_1_5_DIR)
+	mkdir -p $(RTL_1_5_DIR)
+	cp -r $(RTL_1_3_DIR)/rtl $(RTL_1_5_DIR)/rtl
+	for patch in $(FIX_PATCHES); do patch -p1 -s -d $(RTL_1_5_DIR) < $$patch || exit 1; done
+	@echo "rtl 1.5: release 1.3's RTL with $(FIX_PATCHES) in $(RTL_1_5_DIR)/rtl"
+	touch $@
+
+# Release 1.2's RTL with the same mends, the reference of the equivalence
+# chain's middle link: release 1.5 without its memory clock gates
+RTL_1_5_UNGATED_DIR := build/rtl_1_5_ungated
+RTL_1_5_UNGATED := $(RTL_1_5_UNGATED_DIR)/rtl/llx_pkg.sv $(filter-out $(RTL_1_5_UNGATED_DIR)/rtl/llx_pkg.sv,$(patsubst rtl/%,$(RTL_1_5_UNGATED_DIR)/rtl/%,$(FLOW_RTL)))
+
+.PHONY: rtl_1_5_ungated
+
+rtl_1_5_ungated: $(RTL_1_5_UNGATED_DIR)/patched
+
+$(RTL_1_5_UNGATED_DIR)/patched: $(RTL_1_2_DIR)/patched $(FIX_PATCHES)
+	rm -rf $(RTL_1_5_UNGATED_DIR)
+	mkdir -p $(RTL_1_5_UNGATED_DIR)
+	cp -r $(RTL_1_2_DIR)/rtl $(RTL_1_5_UNGATED_DIR)/rtl
+	for patch in $(FIX_PATCHES); do patch -p1 -s -d $(RTL_1_5_UNGATED_DIR) < $$patch || exit 1; done
+	@echo "rtl 1.5 ungated: release 1.2's RTL with $(FIX_PATCHES) in $(RTL_1_5_UNGATED_DIR)/rtl"
+	touch $@
+
 # Synthesis, with register bank gates if LP_CLOCK_GATE_BITS asks for them
 synth_1_5: $(LP_DIR)/synth/velourite_llx.v
 
@@ -107,13 +142,15 @@ lp_leakage:
 	@test $$(grep -c "^Total" $(LP_DIR)/leakage.txt) -eq 4 || { cat $(LP_DIR)/leakage.txt; echo "lp leakage: FAIL, a corner gave no total"; exit 1; }
 	@cat $(LP_DIR)/leakage.txt
 
-# Equivalence of release 1.3's layout to release 1.2's RTL
+# Equivalence of release 1.5's layout to its RTL without the memory clock
+# gates, release 1.2's RTL with the mends of fixes/
 # The chain has three links. The layout's netlist is proved equal to a
-# synthesis of release 1.3's RTL without register clock gates, register by
+# synthesis of release 1.5's RTL without register clock gates, register by
 # register, with every clock gate taken as an enable. That synthesis is proved
-# equal to release 1.2's RTL with its own stages as hints, the macros read as
-# shells whose clock gate the reference holds in front of each macro. Each
-# shell is proved equal to its plain macro around the model in macros/.
+# equal to release 1.2's RTL with the mends, with its own stages as hints, the
+# macros read as shells whose clock gate the reference holds in front of each
+# macro. Each shell is proved equal to its plain macro around the model in
+# macros/.
 LP_NETLIST ?= $(wildcard $(LP_DIR)/final.v)
 LP_PIVOT_DIR = $(LP_DIR)/equivalence_pivot
 LP_LAYOUT_NETLIST = $(LP_DIR)/equivalence_netlist/layout.v
@@ -122,30 +159,30 @@ LP_EQUIVALENCE_MAKE = $(MAKE) BUILD_DIR=$(LP_DIR) EQUIVALENCE_MACROS="$(LP_MACRO
   EQUIVALENCE_GATED_SHELLS=lp/macros_gated.v EQUIVALENCE_PLAIN_SHELLS=lp/macros_plain.v \
   EQUIVALENCE_BOXES=lp/macros_box.v EQUIVALENCE_MODEL_DIR=macros
 
-# Name each shell's gates as release 1.3's wrappers name theirs
+# Name each shell's gates as the wrappers name theirs
 LP_GATE_NAMES := u_macro.u_icg=u_clock_gate.u_icg u_macro.u_write_icg=u_write_clock_gate.u_icg \
   u_macro.u_read_icg=u_read_clock_gate.u_icg
 
 .PHONY: lp_equivalence lp_equivalence_selftest
 
-# Release 1.3's RTL synthesized without register clock gates
-$(LP_PIVOT_DIR)/velourite_llx.v: $(RTL_1_3_DIR)/patched constraints/func.sdc tools/synth.tcl
+# Release 1.5's RTL synthesized without register clock gates
+$(LP_PIVOT_DIR)/velourite_llx.v: $(RTL_1_5_DIR)/patched constraints/func.sdc tools/synth.tcl
 	@mkdir -p $(LP_PIVOT_DIR)
-	@echo "synthesis: release 1.3 without register clock gates, for the equivalence chain"
-	RTL_DIR=$(RTL_1_3_DIR)/rtl CLOCK_GATE_BITS= $(call run_synthesis,$(LP_PIVOT_DIR),constraints/func.sdc)
+	@echo "synthesis: release 1.5 without register clock gates, for the equivalence chain"
+	RTL_DIR=$(RTL_1_5_DIR)/rtl CLOCK_GATE_BITS= $(call run_synthesis,$(LP_PIVOT_DIR),constraints/func.sdc)
 	@grep -E "FLOW-040" $(LP_PIVOT_DIR)/synth.log
 
-lp_equivalence: $(RTL_1_2_DIR)/patched $(RTL_1_3_DIR)/patched
+lp_equivalence: $(RTL_1_5_UNGATED_DIR)/patched $(RTL_1_5_DIR)/patched
 	$(MAKE) $(LP_PIVOT_DIR)/velourite_llx.v TOOL_CPUS=$(EQUIVALENCE_CPUS) TOOL_THREADS=$(EQUIVALENCE_THREADS)
 	$(LP_EQUIVALENCE_MAKE) equivalence_layout_netlist EQUIVALENCE_NETLIST=$(LP_NETLIST) \
 	  EQUIVALENCE_LAYOUT_NETLIST=$(LP_LAYOUT_NETLIST)
 	$(LP_EQUIVALENCE_MAKE) equivalence_paired EQUIVALENCE_GATES_AS_ENABLES=1 \
 	  EQUIVALENCE_GOLDEN=$(LP_PIVOT_DIR)/velourite_llx.v EQUIVALENCE_NETLIST=$(LP_LAYOUT_NETLIST) \
 	  EQUIVALENCE_PAIRED_DIR=$(LP_DIR)/equivalence_paired
-	$(LP_EQUIVALENCE_MAKE) equivalence_gates FLOW_RTL="$(RTL_1_2)" EQUIVALENCE_GATE_NAMES="$(LP_GATE_NAMES)" \
+	$(LP_EQUIVALENCE_MAKE) equivalence_gates FLOW_RTL="$(RTL_1_5_UNGATED)" EQUIVALENCE_GATE_NAMES="$(LP_GATE_NAMES)" \
 	  EQUIVALENCE_NETLIST=$(LP_PIVOT_DIR)/velourite_llx.v EQUIVALENCE_HINTS=$(LP_PIVOT_DIR)/stages
 	$(LP_EQUIVALENCE_MAKE) equivalence_macros
-	@echo "lp equivalence: the layout of $(LP_DIR) equals release 1.2's RTL"
+	@echo "lp equivalence: the layout of $(LP_DIR) equals release 1.2's RTL with the mends"
 
 # Show the first two links failing on a netlist whose read clock gate of
 # LP_SELFTEST_RAM takes the write enable, and the last on a shell whose read
@@ -170,7 +207,7 @@ LP_SWAP_ENABLE = awk -v ram='$(LP_SELFTEST_RAM)' ' \
   } \
   END { exit swapped != 1 }'
 
-lp_equivalence_selftest: $(RTL_1_2_DIR)/patched $(RTL_1_3_DIR)/patched
+lp_equivalence_selftest: $(RTL_1_5_UNGATED_DIR)/patched $(RTL_1_5_DIR)/patched
 	@rm -rf $(LP_SELFTEST_DIR)
 	@mkdir -p $(LP_SELFTEST_DIR)
 	$(MAKE) $(LP_PIVOT_DIR)/velourite_llx.v TOOL_CPUS=$(EQUIVALENCE_CPUS) TOOL_THREADS=$(EQUIVALENCE_THREADS)
@@ -187,7 +224,7 @@ lp_equivalence_selftest: $(RTL_1_2_DIR)/patched $(RTL_1_3_DIR)/patched
 	-$(LP_EQUIVALENCE_MAKE) equivalence_paired EQUIVALENCE_GATES_AS_ENABLES=1 \
 	  EQUIVALENCE_GOLDEN=$(LP_PIVOT_DIR)/velourite_llx.v EQUIVALENCE_NETLIST=$(LP_SELFTEST_DIR)/layout_swapped.v \
 	  EQUIVALENCE_PAIRED_DIR=$(LP_SELFTEST_DIR)/paired > $(LP_SELFTEST_DIR)/paired.log 2>&1
-	-$(LP_EQUIVALENCE_MAKE) equivalence_gates FLOW_RTL="$(RTL_1_2)" EQUIVALENCE_GATE_NAMES="$(LP_GATE_NAMES)" \
+	-$(LP_EQUIVALENCE_MAKE) equivalence_gates FLOW_RTL="$(RTL_1_5_UNGATED)" EQUIVALENCE_GATE_NAMES="$(LP_GATE_NAMES)" \
 	  EQUIVALENCE_NETLIST=$(LP_SELFTEST_DIR)/pivot_swapped.v EQUIVALENCE_HINTS=$(LP_PIVOT_DIR)/stages \
 	  EQUIVALENCE_GATES_DIR=$(LP_SELFTEST_DIR)/gates > $(LP_SELFTEST_DIR)/gates.log 2>&1
 	-$(LP_EQUIVALENCE_MAKE) equivalence_macro_$(LP_SELFTEST_MACRO) \
