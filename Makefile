@@ -22,6 +22,7 @@ LAYOUT_SPEF ?= $(CHECK_DESIGN)/final.spef
 -include grade/grade.mk
 -include grade/profile.mk
 -include tests/ctrl_clear/ctrl_clear.mk
+-include tests/arbiter_reserve/arbiter_reserve.mk
 -include tests/far_end/far_end.mk
 -include tests/initfc_repeat/initfc_repeat.mk
 -include tests/tag_error/tag_error.mk

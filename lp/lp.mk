@@ -24,7 +24,7 @@ $(RTL_1_3_DIR)/patched: $(RTL_1_2_DIR)/patched lp/memory_clock_gates.patch
 	touch $@
 
 # Release 1.5's mends, one patch for each fault, in the order they apply
-FIX_PATCHES ?= $(sort $(wildcard fixes/*.patch))
+FIX_PATCHES ?= fixes/arbiter_reserve.patch fixes/tag_error.patch fixes/initfc_repeat.patch
 
 # Release 1.5's RTL: a copy of release 1.3's with the mends applied
 RTL_1_5_DIR := build/rtl_1_5
