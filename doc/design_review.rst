@@ -34,8 +34,10 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
      - serious
      - Cycle 1 registers an exact and a reserve bit (headroom less 1 header
        and 16 data credits) for each head and next header. After a grant
-       cycle 2 uses the reserve bits, and the next header's bits for the
-       generator it granted.
+       cycle 2 grants only on the reserve bits, and on the next header's bits
+       for the generator it granted. A generator that passes only its exact
+       bit leaves that cycle without a grant, so that the exact bits decide
+       the next one.
      - credits run (headroom 0 and 1 of each type, all streams eligible,
        UpdateFC in the grant cycle), assertion on consumed, ``make model``
      - passes

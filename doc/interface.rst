@@ -388,7 +388,8 @@ header it steps ``x = xs32(x)`` and takes *r* = *x*:
 A stream runs while ``CONTROL.RUN`` and its ``STREAM_ENABLE`` bit are 1, a
 descriptor has been loaded, and ``count`` is 0 or above its issued TLPs. The
 arbiter grants at most one TLP per core cycle, in round-robin order over the
-eligible streams. Headers leave each stream in the order generated.
+eligible streams, so a stream that stays eligible is granted within
+``STREAMS`` grants. Headers leave each stream in the order generated.
 
 A descriptor is applied when it leaves the download FIFO, also to a running
 stream: the stream's prefetched headers are discarded, its issued count returns

@@ -428,10 +428,17 @@ registered headroom. The reserve bit tests the headroom less one largest TLP
 MRd, the tag after the pointer as well.
 
 In cycle 2 the arbiter makes the round-robin choice and applies the decrement,
-sets the tag busy bit and writes the reference queue. Because cycle 1 of the
-same cycle did not see the previous grant, every generator is judged by its
-reserve bit after a grant, and the generator granted last is judged by its next
-header's bits. To fit cycle 2, the consumed-plus-need sum can be formed for
+sets the tag busy bit and writes the reference queue. The generator granted
+last is judged by its next header's reserve bit and every other generator by
+its exact bit. Because cycle 1 of the same cycle did not see the previous
+grant, the exact bits miss that grant's charge, so in the cycle after a grant
+a generator is granted only if its reserve bit passes as well. When the
+round-robin choice falls on a generator that passes on its exact bit alone,
+the cycle is left without a grant and the round-robin pointer stays, and in
+the next cycle the exact bits, which then include the charge, decide. An
+eligible generator is therefore granted within ``STREAMS`` grants, at the cost
+of one idle cycle whenever the choice falls on a generator that only its
+reserve holds back. To fit cycle 2, the consumed-plus-need sum can be formed for
 every candidate in parallel with the choice, so that the grant selects a sum
 instead of waiting for an adder. The RTL asserts that consumed credits never
 pass the limit, that no reference queue overflows and that no tag is issued

@@ -23,6 +23,11 @@ const
   -- same way as the exact bit.
   RESERVE_QUEUE_AND_TAG : true;
 
+  -- Set false to reproduce a stream passed over for good: after a grant
+  -- every other stream is then judged by its reserve bit alone, and one
+  -- that passes only its exact bit never gets its turn while grants go on.
+  EXACT_TURN : true;
+
   -- The two loops meet only at the header FIFO into tx and are too large to
   -- check together. Each run checks one loop against a free model of the
   -- other side: the issue loop against any pattern of tx ready, or the
@@ -81,6 +86,9 @@ var
   eligible : array [stream_t] of eligibility_t;
   granted_last : stream_count_t;
   round_robin : stream_t;
+
+  -- grants to other streams since a stream's exact bit last held
+  passed : array [stream_t] of stream_count_t;
 
   -- P data limit less consumed, modulo the field
   data_headroom : data_credit_t;
@@ -302,6 +310,9 @@ begin
   next[1] := MWR_LONG;
   granted_last := STREAMS;
   round_robin := STREAMS - 1;
+  for s : stream_t do
+    passed[s] := 0;
+  endfor;
 
   data_headroom := DATA_CAPACITY;
 
@@ -354,6 +365,8 @@ ruleset event : event_t; side : 0..3 do
   var grant : stream_count_t;
   var candidate : stream_t;
   var bit : boolean;
+  var ready : boolean;
+  var chosen : boolean;
   var granted_kind : header_t;
   var new_eligible : array [stream_t] of eligibility_t;
   var old_header_valid : boolean;
@@ -395,20 +408,42 @@ ruleset event : event_t; side : 0..3 do
       new_eligible[s].next_reserve := fits(s, next[s], true);
     endfor;
 
-    -- Choose round robin from last cycle's bits, when tx is ready
+    -- Choose round robin from last cycle's bits, when tx is ready. After a
+    -- grant the exact bits miss its charge, so a stream chosen on its exact
+    -- bit alone leaves the cycle without a grant.
     grant := STREAMS;
+    chosen := false;
     if CHECK_ISSUE & side = 1 then
       for step : 1..STREAMS do
         candidate := (round_robin + step) % STREAMS;
-        if granted_last = STREAMS then
-          bit := eligible[candidate].head_exact;
-        elsif granted_last = candidate then
+        if granted_last = candidate then
           bit := eligible[candidate].next_reserve;
+          ready := bit;
         else
-          bit := eligible[candidate].head_reserve;
+          if EXACT_TURN | granted_last = STREAMS then
+            bit := eligible[candidate].head_exact;
+          else
+            bit := eligible[candidate].head_reserve;
+          endif;
+          ready := granted_last = STREAMS | eligible[candidate].head_reserve;
         endif;
-        if bit & grant = STREAMS then
-          grant := candidate;
+        if bit & !chosen then
+          chosen := true;
+          if ready then
+            grant := candidate;
+          endif;
+        endif;
+      endfor;
+    endif;
+
+    -- Bound the grants that pass over a stream whose exact bit holds
+    if CHECK_ISSUE then
+      for s : stream_t do
+        if grant = s | granted_last = s | !eligible[s].head_exact then
+          passed[s] := 0;
+        elsif grant != STREAMS then
+          assert passed[s] + 1 < STREAMS "stream passed over by STREAMS grants";
+          passed[s] := passed[s] + 1;
         endif;
       endfor;
     endif;

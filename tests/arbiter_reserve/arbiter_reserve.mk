@@ -13,9 +13,9 @@ ARBITER_RESERVE_TB := tests/arbiter_reserve/arbiter_reserve_tb.sv
 ARBITER_RESERVE_SECONDS ?= 300
 ARBITER_RESERVE_JOBS ?= 4
 arbiter_reserve_period = $(shell python3 -c 'import json; print("%g" % json.load(open("$(1)"))["clocks"][$(2)]["period_ns"])')
-ARBITER_RESERVE_BASE := $(call arbiter_reserve_period,design_1_3.json,0)
+ARBITER_RESERVE_BASE := $(call arbiter_reserve_period,design_1_5.json,0)
 ARBITER_RESERVE_GRADE := $(call arbiter_reserve_period,design_1g25.json,0)
-ARBITER_RESERVE_LINK := $(call arbiter_reserve_period,design_1_3.json,1)
+ARBITER_RESERVE_LINK := $(call arbiter_reserve_period,design_1_5.json,1)
 
 # Stream 0 is held by one resource while every other stream sends one-beat
 # TLPs without end:
