@@ -56,11 +56,16 @@ puts "eco: [llength $bare_ports] ports meet logic directly"
 # find, since each ps of margin costs about a thousand buffers here. Setup is
 # held at the settings' target on the sign-off reading, and above zero on the
 # drawn one. The edits stay inside an incremental global route, so the router
-# takes up only the nets that they touched. A database that meets all of these and has no bare port passes
-# through unchanged, since each reroute can disturb clean wires.
+# takes up only the nets that they touched. Markers that detailed routing left
+# are taken up by the same reroute. A database that meets all of these, has no
+# bare port and no marker passes through unchanged, since each reroute can
+# disturb clean wires.
 set hold_target 6.0
 set setup_target $eco_setup_target
-if {$setup_before < $setup_target || $drawn_setup_before < 0.0 || $hold_before < $hold_target || [llength $bare_ports] > 0} {
+set route_markers [count_violations $report_dir/detail_route_drc.rpt]
+puts "eco: $route_markers router violations left by detailed routing"
+if {$setup_before < $setup_target || $drawn_setup_before < 0.0 || $hold_before < $hold_target || [llength $bare_ports] > 0
+    || $route_markers > 0} {
   global_route -start_incremental
 
   # Buffer the bare ports at their pins and keep the buffers
