@@ -1017,10 +1017,15 @@ the target with margin, and the register bank gates stay an open item.
 RTL revisions
 ~~~~~~~~~~~~~
 
-Three RTL revisions are kept as one tree and a chain of patches. ``rtl/`` is
+Four RTL revisions are kept as one tree and a chain of patches. ``rtl/`` is
 release 1.1, ``eco/clear_counters.patch`` makes release 1.2 from it
-(``make rtl_1_2``) and ``lp/memory_clock_gates.patch`` makes release 1.3 from
-release 1.2 (``make rtl_1_3``). Release 1.0 is rebuilt from its own commit.
+(``make rtl_1_2``), ``lp/memory_clock_gates.patch`` makes release 1.3 from
+release 1.2 (``make rtl_1_3``), and the three patches of ``fixes/`` make
+release 1.5 from release 1.3 (``make rtl_1_5``): the issue loop's turn for a
+stream held by its reserve bit (Issue loop), the tag freed after a tag error
+(Buffer sizes, Tags) and the InitFC repeat (Buffer sizes, InitFC repeat).
+Release 1.6 is release 1.5's RTL at 1.25 GHz. Release 1.0 is rebuilt from
+its own commit.
 Each release's RTL, flow input and sign-off configuration therefore stay byte
 for byte as they were signed off, release 1.2's ECO still starts from the
 layout that release 1.1's RTL gives, and each change is reviewed as one diff.
