@@ -123,8 +123,8 @@ grade_handoff:
 grade_images:
 	@mkdir -p $(GRADE_DIR)/images
 	$(GRADE_FINAL_MAKE) routed_images RUNS_DIR=$(GRADE_DIR)/images
-	cp $(GRADE_DIR)/images/velourite_llx_routed.png $(RUNS_DIR)/velourite_llx_1g25_routed.png
-	cp $(GRADE_DIR)/images/velourite_llx_clock.png $(RUNS_DIR)/velourite_llx_1g25_clock.png
+	cp $(GRADE_DIR)/images/velourite_llx_routed.png $(RUNS_DIR)/velourite_llx_1_6_routed.png
+	cp $(GRADE_DIR)/images/velourite_llx_clock.png $(RUNS_DIR)/velourite_llx_1_6_clock.png
 
 # Power breakdown of a sign-off run with the power check
 grade_power_breakdown:
