@@ -96,16 +96,19 @@ FIX_TESTS := arbiter_reserve arbiter_reserve_selftest tag_error tag_error_selfte
 
 # Release 1.5 in CI: its RTL's function checks, the unit and fault tests, its
 # layout through routing with the early checks and the flow gate, and the
-# frozen pins and outline against the release 1.2 layout just built
+# frozen pins and outline against the release 1.2 layout just built. The
+# layout is built on seven threads, as its recorded run, on cores 0 to 6
+# while the grade takes 8 to 14.
+LP_CI_CORES = TOOL_CPUS=0-6 BACK_END_CPUS=0-6 TOOL_THREADS=7
 ci_1_5:
 	$(MAKE) rtl_1_5
 	signoff run $(CONFIG_1_5) --only lock,design,bench,coverage -j 4 --out $(CI_DIR)/function_1_5
 	$(MAKE) ctrl_clear ctrl_clear_selftest RTL_DIR=$(RTL_1_5_DIR)/rtl
 	$(MAKE) $(UNIT_TESTS_1_5) RTL_DIR=$(RTL_1_5_DIR)/rtl
 	$(MAKE) $(FIX_TESTS)
-	$(MAKE) place_1_5
+	$(MAKE) place_1_5 $(LP_CI_CORES)
 	signoff run $(CONFIG_1_5) --early $(LP_DIR)/placed.def --out $(CI_DIR)/early_1_5
-	$(MAKE) final_1_5
+	$(MAKE) final_1_5 $(LP_CI_CORES)
 	python3 scripts/flow_gate.py $(LP_DIR)/logs signoff/pending
 	$(MAKE) lp_pins_check
 	signoff run $(CONFIG_1_5) --only frozen --out $(CI_DIR)/frozen_1_5
