@@ -319,11 +319,12 @@ tags_full, split, gating, nak, replay, inject, resets, registers and errors.
        the boundary at an Ack delay of 397 to 398 link cycles: the block's
        own part of the round trip is 12 to 15 ns, not 74.)
      - serious
-     - No RTL change, since the grade keeps release 1.3's registers and
-       ``ID``. The interface gives each field that counts core cycles in both
-       grades, with 0x0240 for release 1.3's timeout, and the integration
-       notes ask the chip to give software the grade.
-     - the far-end test, ``make far_end``, added after the release run
+     - No RTL change, since the grade keeps the 1.11 GHz part's registers
+       and ``ID``. The interface gives each field that counts core cycles in
+       both grades, with 0x0240 for the 1.11 GHz timeout, and the
+       integration notes ask the chip to give software the grade.
+     - the far-end test, ``make far_end``, in CI and in the release runs of
+       releases 1.5 and 1.6
      - open: at the reset value the grade replays once the far end's Ack
        comes 398 link cycles after the TLP, against 448 at 1.11 GHz; with
        0x0240 the grade's boundary is 448 too
