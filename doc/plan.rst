@@ -1102,19 +1102,20 @@ have only a typical model, so every figure that rests on them is an estimate.
      - Run
    * - total power, workload activity (estimate)
      -
-     - 315.3 mW
-     - run J, release 1.0 sign-off
+     - 237.79 mW
+     - run P, release 1.5 sign-off
    * - static IR drop on VDD
      - at most 3%
-     - 1.54% (10.8 mV)
-     - run J, release 1.0 sign-off
+     - 1.34% (9.35 mV)
+     - run P, release 1.5 sign-off
    * - static IR drop on VSS
      - at most 3%
-     - 1.61% (11.3 mV)
-     - run J, release 1.0 sign-off
+     - 1.39% (9.74 mV)
+     - run P, release 1.5 sign-off
 
 The drop is measured from the block's M9 supply pins with ideal supplies at
-those pins. The 3% is shared with the chip grid above the block
+those pins. The 3% is shared with the chip grid above the block, and the
+integration notes give each release's drop and the chip grid's share
 (*Velourite-LLX integration*, Power).
 
 1.25 GHz grade
