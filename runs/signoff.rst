@@ -688,3 +688,81 @@ and its self-test failed the wrong expected outcome on the expiry count),
 and the hand-off SDC comparison again found 0.00 ps of difference in all
 four cases. ``make signoff_1_4`` ran for 114 minutes and exited 0.
 
+Release 1.5
+-----------
+
+``make signoff_1_5`` from a clean checkout with an empty home folder, on
+pinned cores, at commit 35a9989. Release 1.1's layout (run K, eight threads
+on cores 0 to 7) was built in that checkout at commit fc9d4c2 with the
+target's own command while release 1.5's rows were being recorded; the
+commits from there to 35a9989 change only the recorded rows and the plan,
+none of them an input of a layout, so the target found it built. The target
+built release 1.5's layout (run P, seven threads on cores 8 to 14) itself,
+and its final DEF equals the working build's byte for byte (SHA-256
+bf2eb96c). It then built the release 1.2 ECO, held run P's stage logs to the
+flow gate (9 router violations after detailed routing, shown; 0 after the
+ECO, 0 after the shift-mode ECO and 0 at the finish; no antenna violation;
+setup +52.18 ps and hold +8.55 ps on the flow's reading), compared the pins
+with release 1.2's, wrote the views and ran ``signoff run
+signoff/velourite_llx_1_5.toml --release -j 10``. It ended SIGNOFF PASS,
+with frozen (4 of 4 items against release 1.2's final DEF), the six goals
+(``power_mw`` 237.79 against at most 268), the two seeded reset faults and
+record (20 of 20 figures within 2%) among the 31 checks that passed. The
+mutants check found the four survivors that release 1.3's did, each covered
+by a unit test; the rtl check rests 276 of 66,499 points on random cycles.
+The slowest check, sdc, ended at 2,849 s. The lines as printed, notes left
+out:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 57 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 87 s
+   PASS  bench        18 of 18 items passed, 182 s
+   PASS  design       14 of 14 items passed, 217 s
+   PASS  coverage     3 of 3 items passed, 273 s
+   PASS  crossings    8 of 8 items passed, 297 s
+   PASS  equiv        6 of 6 items passed, 310 s
+   PASS  frozen       4 of 4 items passed, 461 s
+   PASS  grid         7 of 7 items passed, 612 s
+   PASS  lvs          7 of 7 items passed, 668 s
+   PASS  placement    4 of 4 items passed, 745 s
+   PASS  electrical   13 of 13 items passed, 828 s
+   PASS  parasitics   3 of 3 items passed, 828 s
+   PASS  slack        45 of 45 items passed, 836 s
+   PASS  corners      11 of 11 items passed, 838 s
+   PASS  power        6 of 6 items passed, 840 s
+   PASS  rtl          7 of 7 items passed, 880 s
+   PASS  gatesim      24 of 24 items passed, 889 s
+   PASS  macros       23 of 23 items passed, 1129 s
+   PASS  ir           2 of 2 items passed, 1194 s
+   PASS  mutants      2 of 2 items passed, 1387 s
+   PASS  drc          3 of 3 items passed, 1520 s
+   PASS  routing      6 of 6 items passed, 1630 s
+   PASS  exceptions   3 of 3 items passed, 2847 s
+   PASS  clocks       13 of 13 items passed, 2847 s
+   PASS  constrained  19 of 19 items passed, 2847 s
+   PASS  sdc          25 of 25 items passed, 2849 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 160 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS velourite_llx-lp: 31 passed; not applicable: antenna, rebuilt, levels
+
+The other steps of ``make signoff_1_5`` ran after the sign-off in the same
+checkout on the same layout: the power breakdown
+(``runs/power_1_5.txt``), the jitter build (0 of 36 runs failed), the
+power-on runs (0 of 3 seeds failed), the revision runs with release 1.5's
+routed netlist (0 unexpected outcomes, 0 skipped), the counter clear unit
+test and the unit tests of the four surviving mutants on release 1.5's RTL
+with their self-tests, the three fault tests (0 of 24, 0 of 12 and 0 of 10
+runs failed) with their self-tests on release 1.3's RTL (every case failed on
+the check that names its fault), the three-link equivalence to release
+1.2's RTL with the mends (each job EQUIVALENT) and its self-test, the
+project's checks (trunk and enable reports, drawn-width timing, cells, scan
+shift through 24 chains, four-state run) and the clock report's self-test,
+the hand-off SDC comparison (0.00 ps largest difference in all four cases)
+and the hand-off (14 files). ``make signoff_1_5`` ran for 85 minutes and
+exited 0.
