@@ -536,11 +536,23 @@ release has a layout of its own and so a drop of its own:
      - 1.41% (9.87 mV)
      - 1.65% (11.55 mV)
      - 1.59% (11.13 mV)
+   * - 1.5, 1.11 GHz
+     - run P, release 1.5 sign-off
+     - 1.34% (9.35 mV)
+     - 1.39% (9.74 mV)
+     - 1.66% (11.65 mV)
+     - 1.61% (11.26 mV)
+   * - 1.6, 1.25 GHz grade
+     - run Q, release 1.6 sign-off
+     - 1.35% (9.44 mV)
+     - 1.40% (9.83 mV)
+     - 1.65% (11.56 mV)
+     - 1.60% (11.17 mV)
 
 Release 1.3's sign-off record gives only its worst rail, 1.69%, so both of
 its rails are held to that figure. A chip grid that drops at most 1.31%
 (9.17 mV) on either rail up to the M9 straps meets the limit with every
-shipping release.
+release from 1.3 on.
 
 .. list-table::
    :header-rows: 1
@@ -548,9 +560,12 @@ shipping release.
    * - Figure
      - Value
      - Run
-   * - total power of one copy (estimate)
-     - 315.3 mW
-     - run J, release 1.0 sign-off
+   * - total power of one copy at 1.11 GHz (estimate)
+     - 237.79 mW
+     - run P, release 1.5 sign-off
+   * - total power of one copy at 1.25 GHz (estimate)
+     - 243.36 mW
+     - run Q, release 1.6 sign-off
    * - SRAM power in the drop analysis, six streams
      - 92.0 mW
      - the specification's SRAM powers
@@ -560,21 +575,43 @@ clock at its nominal period and keeps the link busy both ways. The SRAMs and
 register files have only typical models, and their power is the
 specification's figure per macro, so the power and the drop are estimates.
 
+Shipping releases
+-----------------
+
+The shipping parts are release 1.5 at 1.11 GHz and release 1.6, its
+1.25 GHz grade. Both drop into the place of releases 1.3 and 1.4: the
+outline, the pins with their layers, positions and order, the ports, the
+supply straps, the register map and ``ID`` (0x4C4C5802) are unchanged, and
+sign-off's frozen checks hold release 1.5 to release 1.2's final DEF and
+release 1.6 to release 1.5's. Every mask is drawn again, so the timing
+models, SPEF and stand-alone SDC of releases 1.3 and 1.4 must not be mixed
+with theirs. Three behaviours differ at the ports (Velourite-LLX interface):
+
+- In initialization the block sends its InitFC of the current phase again
+  every 1,024 core cycles until the phase completes, so the link partner
+  sees repeated InitFC1 and InitFC2 and the link comes up after an InitFC
+  lost to a CRC error.
+- A completion part with a wrong byte count or length frees its tag, so MRd
+  issue goes on after tag errors. Later parts of that completion count as
+  unknown-tag errors in counter 13.
+- A stream held only by the arbiter's reserve margin is granted within
+  ``STREAMS`` grants, at the cost of one idle issue cycle.
+
 1.25 GHz grade
 --------------
 
-Release 1.4 is the 1.25 GHz grade of release 1.3. It drops into the same
+Release 1.6 is the 1.25 GHz grade of release 1.5. It drops into the same
 place: the outline, the pins with their layers, positions and order, the
-ports and the supply straps are release 1.3's, and sign-off's frozen check
-holds them to release 1.3's final DEF. The function, the register map and
-``ID`` (0x4C4C5802) are release 1.3's. What differs for the chip:
+ports and the supply straps are release 1.5's, and sign-off's frozen check
+holds them to release 1.5's final DEF. The function, the register map and
+``ID`` (0x4C4C5802) are release 1.5's. What differs for the chip:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.3
-     - Release 1.4
+     - Release 1.5
+     - Release 1.6
    * - ``core_clk`` period
      - 0.9009 ns (1.11 GHz)
      - 0.800 ns (1.25 GHz)
@@ -592,26 +629,26 @@ holds them to release 1.3's final DEF. The function, the register map and
        the grade (Velourite-LLX interface, Registers)
    * - constraints
      - ``constraints/func.sdc``
-     - ``constraints/func_1g25.sdc``, generated from release 1.3's
+     - ``constraints/func_1g25.sdc``, generated from ``constraints/func.sdc``
    * - layout
-     - run M
-     - run O, every mask drawn again
+     - run P
+     - run Q, every mask drawn again
    * - ``core_clk`` insertion at the latest sink, SS
-     - 337.3 ps
-     - 345.2 ps
+     - 327.8 ps
+     - 331.3 ps
    * - power at the workload, typical corner (estimate)
-     - 237.71 mW
-     - 243.80 mW
+     - 237.79 mW
+     - 243.36 mW
    * - static IR drop of the block, worst rail (Power)
-     - 1.69%
-     - 1.41% (``VSS``)
+     - 1.39% (``VSS``)
+     - 1.40% (``VSS``)
 
 The replay timer is the field that the link partner can see (DR-29). The
-far-end test (``make far_end``, the whole block on release 1.3's RTL with
-the bench's link partner, run at both periods after the release run) sends
+far-end test (``make far_end``, the whole block on release 1.5's RTL with
+the bench's link partner, at both periods) sends
 bursts from an idle link to a far end that sends each Ack a set number of
 link cycles after it takes a TLP. With ``REPLAY_TIMEOUT`` at its reset value, the grade
-replays from an Ack delay of 398 link cycles (396 did not), and release 1.3
+replays from an Ack delay of 398 link cycles (396 did not), and release 1.5
 from 448 (446 did not). With ``REPLAY_TIMEOUT`` written to 0x0240 the
 grade's boundary is 448 as well. A chip that uses the grade with a far end
 whose Acks may come later than about 396 ns should write 0x0240 at start.
@@ -619,8 +656,8 @@ whose Acks may come later than about 396 ns should write 0x0240 at start.
 ``lnk_clk``, ``hst_clk``, ``scan_clk``, the uncertainties, the port budgets,
 the resets and the scan chains are unchanged. The chip grid's share of the
 IR-drop limit follows each release's own drop (Power). ``make
-handoff_1_4`` builds the grade's views under ``build/handoff_1g25/``, the
+handoff_1_6`` builds the grade's views under ``build/handoff_1g25/``, the
 same set of files as ``make handoff``. Its timing models, SPEF and
-stand-alone SDC belong to run O and the 0.8 ns period, so the chip must not
-mix them with release 1.3's. The LEF written from run O equals release 1.3's
-hand-off LEF byte for byte.
+stand-alone SDC belong to run Q and the 0.8 ns period, so the chip must not
+mix them with release 1.5's. The LEF written from run Q equals release
+1.5's hand-off LEF byte for byte.

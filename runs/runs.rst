@@ -168,3 +168,23 @@ the drawn-width figures are on the router's extraction of the final layout.
      - 0
      - 212.8 x 276.5 die, 66.36% utilization, 243.80 mW
      - Release 1.4
+   * - P: release 1.5's RTL (three faults mended), a new layout in release
+       1.2's outline and pins; release 1.5
+     - GDS
+     - +57.0 (drawn width +52.2)
+     - 0
+     - +8.7 (drawn width ``shift`` +4.2)
+     - 285 edges, free tracks
+     - 9 after detailed routing, 0 after the ECO
+     - 212.8 x 276.5 die, 66.41% utilization, 237.79 mW
+     - Releases 1.5 and 1.6
+   * - Q: release 1.5's RTL at 0.8 ns, a new layout in release 1.5's outline
+       and pins; release 1.6
+     - GDS
+     - +37.0 (drawn width +30.1)
+     - 0
+     - +9.7 (drawn width ``shift`` +2.3)
+     - 211 edges, free tracks
+     - 0
+     - 212.8 x 276.5 die, 66.21% utilization, 243.36 mW
+     - Releases 1.5 and 1.6

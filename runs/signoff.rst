@@ -766,3 +766,80 @@ shift through 24 chains, four-state run) and the clock report's self-test,
 the hand-off SDC comparison (0.00 ps largest difference in all four cases)
 and the hand-off (14 files). ``make signoff_1_5`` ran for 85 minutes and
 exited 0.
+
+Release 1.6
+-----------
+
+``make signoff_1_6`` in the same clean checkout at commit 35a9989, started
+when the sign-off command of ``make signoff_1_5`` had ended, while that
+target's later steps ran. The grade's layout (run Q, seven threads on cores
+8 to 14) and its views had been built in the checkout at the same commit
+with the target's own commands during release 1.5's sign-off, and run P was
+built by ``make signoff_1_5``, so the target found both built. Run Q's final
+DEF equals the working build's byte for byte (SHA-256 3fa5c642). The target
+compared the grade's constraints, held run Q's stage logs to the flow gate
+(0 router violations after detailed routing, after each ECO and at the
+finish; no antenna violation; setup +30.05 ps and hold +9.67 ps on the
+flow's reading), compared the pins with release 1.5's final DEF and ran
+``signoff run signoff/velourite_llx_1g25.toml --release -j 10``. It ended
+SIGNOFF PASS, with the lock (3 of 3 items, the grade's limits among them),
+frozen (4 of 4 items against release 1.5's final DEF), the six goals
+(``power_mw`` 243.36 against at most 268, core-side throughput 80 GB/s
+against at least 79), the two seeded reset faults and record (20 of 20
+figures within 2%) among the 31 checks that passed. The mutants check found
+the same four survivors; the rtl check rests 279 of 66,499 points on random
+cycles. The slowest check, sdc, ended at 3,504 s, with ``.ci/run``'s trial
+running beside it. The lines as printed, notes left out:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 65 s
+   PASS  structure    7 of 7 items passed, 86 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        18 of 18 items passed, 158 s
+   PASS  crossings    8 of 8 items passed, 245 s
+   PASS  design       14 of 14 items passed, 252 s
+   PASS  equiv        6 of 6 items passed, 309 s
+   PASS  coverage     3 of 3 items passed, 327 s
+   PASS  placement    4 of 4 items passed, 344 s
+   PASS  frozen       4 of 4 items passed, 456 s
+   PASS  grid         7 of 7 items passed, 551 s
+   PASS  lvs          7 of 7 items passed, 634 s
+   PASS  electrical   13 of 13 items passed, 792 s
+   PASS  parasitics   3 of 3 items passed, 795 s
+   PASS  slack        45 of 45 items passed, 801 s
+   PASS  corners      11 of 11 items passed, 801 s
+   PASS  rtl          7 of 7 items passed, 842 s
+   PASS  gatesim      24 of 24 items passed, 953 s
+   PASS  macros       23 of 23 items passed, 1130 s
+   PASS  power        6 of 6 items passed, 1195 s
+   PASS  mutants      2 of 2 items passed, 1340 s
+   PASS  drc          3 of 3 items passed, 1440 s
+   PASS  ir           2 of 2 items passed, 1559 s
+   PASS  routing      6 of 6 items passed, 1785 s
+   PASS  exceptions   3 of 3 items passed, 3502 s
+   PASS  clocks       13 of 13 items passed, 3502 s
+   PASS  constrained  19 of 19 items passed, 3503 s
+   PASS  sdc          25 of 25 items passed, 3504 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 217 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS velourite_llx_1g25: 31 passed; not applicable: antenna, rebuilt, levels
+
+The other steps of ``make signoff_1_6`` ran after the sign-off in the same
+checkout on the same layout: the power breakdown
+(``runs/power_1_6.txt``), the jitter build at 0.8 ns (0 of 36 runs failed),
+the power-on runs at 0.8 ns (0 of 3 seeds failed), the revision runs at
+0.8 ns with the grade's routed netlist (0 unexpected outcomes, 0 skipped),
+the far-end test (0 of 6 cases failed, with the same boundaries as on
+release 1.3's RTL) and its self-test, the counter clear unit test and the
+unit tests of the four surviving mutants with their self-tests, the three
+fault tests and their self-tests, the three-link equivalence (each job
+EQUIVALENT) and its self-test, the project's checks under the grade's
+constraints and the clock report's self-test, the hand-off SDC comparison
+(0.00 ps largest difference in all four cases) and the hand-off (14 files).
+Its LEF equals release 1.5's hand-off LEF byte for byte. ``make
+signoff_1_6`` ran for 85 minutes and exited 0.
